@@ -489,15 +489,23 @@ has seen the request low since its last reset of either kind.
 9.3 Engine availability
 -----------------------
 
-The engine side sends a level ``engine_ready`` to the fabric side. It is low
-in reset and goes high only once the engine side has seen the request low
-after its reset (of either domain). The fabric side raises a request only when
-its synchronized ``engine_ready`` is high and its synchronized acknowledge is
-low. If ``engine_ready`` falls while a request is open and no acknowledge has
-come, the fabric side drops the request and ends the transfer with ERROR.
-Because ``hresetn`` also clears ``engine_ready`` through the engine side's
-reset synchronizer, a stale acknowledge of a transfer cut off by ``hresetn``
-can never complete a later transfer.
+The engine side sends two levels to the fabric side. ``engine_alive`` is low
+only while the engine domain is in reset. ``engine_ready`` is low in reset of
+either domain and goes high only once the engine side has seen the request low
+after that reset. The fabric side synchronizes both. Its ``engine_ready``
+synchronizer is reset by ``hresetn`` and its ``engine_alive`` synchronizer is
+not, so that right after ``hresetn`` the fabric side knows whether the engine
+is up but never trusts an acknowledge state from before its reset.
+
+For a new register access the slave starts a request when the synchronized
+``engine_ready`` is high and the synchronized acknowledge is low. It answers
+ERROR when the synchronized ``engine_alive`` is low. Otherwise it holds the
+access in wait states until one of the two holds. If ``engine_ready`` falls
+while a request is open and no acknowledge has come, the fabric side drops
+the request and ends the transfer with ERROR. Because ``hresetn`` also clears
+``engine_ready`` through the engine side's reset synchronizer, a stale
+acknowledge of a transfer cut off by ``hresetn`` can never complete a later
+transfer.
 
 9.4 Refusal window after rst_n
 ------------------------------

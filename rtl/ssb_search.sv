@@ -68,7 +68,8 @@ module ssb_search #(
   logic        bus_done;
   logic        bus_error;
   logic [31:0] bus_rdata;
-  logic        bus_available;
+  logic        bus_ready;
+  logic        bus_alive;
   logic        flag_cand_ready;
   logic        flag_done;
   logic        flag_error;
@@ -94,7 +95,8 @@ module ssb_search #(
     .bus_done        (bus_done),
     .bus_error       (bus_error),
     .bus_rdata       (bus_rdata),
-    .bus_available   (bus_available),
+    .bus_ready       (bus_ready),
+    .bus_alive       (bus_alive),
     .flag_cand_ready (flag_cand_ready),
     .flag_done       (flag_done),
     .flag_error      (flag_error)
@@ -119,7 +121,8 @@ module ssb_search #(
     .bus_done          (bus_done),
     .bus_error         (bus_error),
     .bus_rdata         (bus_rdata),
-    .bus_available     (bus_available),
+    .bus_ready         (bus_ready),
+    .bus_alive         (bus_alive),
     .flag_cand_ready   (flag_cand_ready),
     .flag_done         (flag_done),
     .flag_error        (flag_error),

@@ -1,0 +1,178 @@
+.. ============================================================================
+.. interface.rst  -  ports and registers of the SSB search engine
+.. ============================================================================
+
+=============================================
+GADFLY-SSE SSB search engine: interface
+=============================================
+
+1. Ports
+========
+
+``ssb_search`` has the ports of the following table. Inputs are sampled and
+outputs driven on the rising edge of the clock in the third column.
+
+=============== ===== ====== ======= ==============================================
+Port            Dir   Width  Clock   Function
+=============== ===== ====== ======= ==============================================
+clk             in    1              engine clock, 75 MHz
+rst_n           in    1      async   engine reset, active low
+hclk            in    1              fabric clock, 50 MHz
+hresetn         in    1      hclk    fabric reset, active low, released on hclk
+fe_i            in    8      clk     sample I, two's complement
+fe_q            in    8      clk     sample Q, two's complement
+fe_valid        in    1      clk     fe_i and fe_q carry a sample
+fe_strobe       in    1      clk     SSB occasion strobe, one cycle
+hsel            in    1      hclk    AHB-Lite select
+haddr           in    12     hclk    AHB-Lite address
+htrans          in    2      hclk    AHB-Lite transfer type
+hwrite          in    1      hclk    AHB-Lite write
+hsize           in    3      hclk    AHB-Lite size
+hwdata          in    32     hclk    AHB-Lite write data
+hready          in    1      hclk    AHB-Lite ready of the bus
+hrdata          out   32     hclk    AHB-Lite read data
+hreadyout       out   1      hclk    AHB-Lite ready of this slave
+hresp           out   1      hclk    AHB-Lite response, 1 for ERROR
+irq             out   1      hclk    interrupt, active high, level
+scan_en         in    1      both    scan shift enable, 0 in functional mode
+test_mode       in    1      both    test mode, 0 in functional mode
+scan_in         in    16     both    scan chain inputs
+scan_out        out   16     both    scan chain outputs
+=============== ===== ====== ======= ==============================================
+
+Chains 0 to 14 of ``scan_in`` and ``scan_out`` shift on ``clk`` and chain 15
+on ``hclk``. In functional mode ``scan_out`` carries no information.
+
+2. Front end
+============
+
+A sample is taken in every ``clk`` cycle with ``fe_valid`` high. The
+strobe is a one-cycle pulse and may come with or without a sample. Sample
+index 0 of a burst is the first valid sample in or after the strobe's cycle.
+The windows of a burst and the timestamps are defined in the specification,
+section 6.2.
+
+The outcome of a strobe depends on the engine state as the following table
+gives.
+
+============================================ ==========================================
+Strobe arrives                               Outcome
+============================================ ==========================================
+capture armed, no burst in progress          starts the next burst
+during a burst (strobe to last SSS sample)   ignored, STATUS.STROBE_LOST set
+idle, search or SSS stage                    ignored, no flag
+after the 12th burst                         ignored, no flag
+in reset of the engine domain                ignored
+============================================ ==========================================
+
+3. AHB-Lite slave
+=================
+
+3.1 Transfers
+-------------
+
+The slave follows the AMBA 3 AHB-Lite protocol specification. The response to
+a transfer is given in the following table. Wait states are cycles with
+``hreadyout`` low at the end of the data phase.
+
+==================================================== =============================
+Transfer                                             Response
+==================================================== =============================
+IDLE or BUSY                                         OKAY, no wait state
+``hsize`` other than 2, or ``haddr[1:0]`` not 0      ERROR
+IRQ_EN (0x00C)                                       OKAY, no wait state
+any other address, engine ready                      OKAY after wait states
+any other address, engine domain in reset            ERROR
+engine domain reset while the transfer waits         ERROR
+==================================================== =============================
+
+An ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low, then
+``hresp`` high with ``hreadyout`` high. A transfer through the register bridge
+takes a number of wait states that depends on the clock phases. No number is
+guaranteed, but it is at most 16 while the engine is out of reset.
+
+Read data is valid in the last cycle of the data phase. Write data is taken
+from ``hwdata`` in the first cycle of the data phase. Transfers may follow
+each other back to back, and the slave samples an address phase only when
+``hready`` is high.
+
+3.2 Resets
+----------
+
+``hresetn`` low ends any transfer without a response, holds ``hreadyout``
+high, ``hresp`` low and ``irq`` low, and clears IRQ_EN. An access of the
+engine domain that was open then is either done once or not at all, and its
+result is discarded. The first transfer after ``hresetn`` rises is served
+normally, with wait states until the engine side has seen the fabric leave
+reset.
+
+With ``rst_n`` low, transfers get ERROR as given in the specification,
+sections 3.3 and 9.4. A write that completed with OKAY has been done exactly
+once. A read that completed with OKAY returns the register's value at some
+cycle between the address phase and the response, never the value of an
+earlier transfer.
+
+3.3 Interrupt
+-------------
+
+``irq`` is high while any of STATUS bits 3 to 5 is set together with the same
+bit of IRQ_EN. It follows a change of a STATUS flag within 4 ``hclk`` cycles.
+
+4. Registers
+============
+
+4.1 Map
+-------
+
+The registers of the engine domain are reset by ``rst_n`` and IRQ_EN by
+``hresetn``. The map is in the specification, section 7.1.
+
+4.2 Fields
+----------
+
+The fields that act on the engine are described in the following table.
+
+============== ========== =====================================================
+Field          Access     Function
+============== ========== =====================================================
+CTRL.CAPTURE   W1         arm a capture of 12 bursts
+CTRL.SEARCH    W1         start a search on the buffer contents
+CTRL.AUTO      RW         start the search when a capture completes
+CTRL.ABORT     W1         stop any capture, search or SSS stage
+STATUS.BUSY    RO         bits 0 to 2: capture, search with sort, SSS stage
+CAND_READY     W1C        set when the peak sorter completes
+DONE           W1C        set when the SSS stage completes
+ERROR          W1C        set when a command is rejected
+STROBE_LOST    W1C        set by a strobe during a burst
+BURSTS         RO         bursts completed by the current or last capture
+PSS_CYCLES     RO         clk cycles from search start to CAND_READY
+============== ========== =====================================================
+
+4.3 Requests that meet
+----------------------
+
+Where two requests meet on one register, flag or resource, the outcome is as
+the following table gives.
+
+============================================== ==================================================
+Requests                                       Outcome
+============================================== ==================================================
+W1C of a flag and its setting, same cycle      the flag stays set
+CAPTURE or SEARCH while not idle               rejected, ERROR set, nothing starts
+CAPTURE and SEARCH in one write, idle          CAPTURE is done, SEARCH is ignored
+ABORT with CAPTURE or SEARCH in one write      the abort is done, the commands are ignored
+ABORT while idle                               no effect
+trajectory write during a search               accepted, the search stays valid only if
+                                               no round read the trajectory after the write
+                                               and before the search used its values
+capture write and lane read of one bank        never meet: captures are refused while busy
+four lane updates of one metric entry          applied in burst order, forwarded in the loop
+sorter, combiner and SSS reads of one bank     never meet: the stages run one after another
+candidate register read during the sort        the sorter's current content, final at CAND_READY
+write to a read-only register                  OKAY, ignored
+access to an unlisted address                  OKAY, reads 0, writes ignored
+============================================== ==================================================
+
+A trajectory's registers are read when the parameters of a round that uses it
+are computed, at most one round ahead. Firmware must not write a trajectory
+during a search.
