@@ -159,7 +159,7 @@ Requests                                       Outcome
 ============================================== ==================================================
 W1C of a flag and its setting, same cycle      the flag stays set
 CAPTURE or SEARCH while not idle               rejected, ERROR set, nothing starts
-CAPTURE and SEARCH in one write, idle          CAPTURE is done, SEARCH is ignored
+CAPTURE and SEARCH in one write                rejected, ERROR set, nothing starts
 ABORT with CAPTURE or SEARCH in one write      the abort is done, the commands are ignored
 ABORT while idle                               no effect
 trajectory write during a search               accepted, the search stays valid only if

@@ -511,7 +511,10 @@ transfer.
 ------------------------------
 
 Counting ``hclk`` rising edges after ``rst_n`` rises, a transfer whose address
-phase ends at one of the first 3 edges gets ERROR, and one whose address
-phase ends at the 8th edge or later is served. Between the two, either
-response may come, depending on the phase of the clocks. Firmware must
-retry an ERROR.
+phase ends at one of the first 2 edges gets ERROR, and one whose address
+phase ends at the 6th edge or later is served. Between the two, either
+response may come, depending on the phase of the clocks and on how the
+synchronizers resolve. The ERROR bound holds when ``rst_n`` has been low for
+at least two ``hclk`` periods. After a shorter pulse the fabric side may not
+see the reset at all, and the transfer is then held in wait states and
+served. Firmware must retry an ERROR.
