@@ -68,8 +68,8 @@ module ssb_search_tb;
   localparam int MAX_WAITS        = 16;
   localparam int STUCK_WAITS      = 200;
   localparam int IRQ_HCLK_CYCLES  = 4;
-  localparam int REFUSED_EDGES    = 3;
-  localparam int SERVED_EDGE      = 8;
+  localparam int REFUSED_EDGES    = 2;
+  localparam int SERVED_EDGE      = 6;
   localparam int RESET_SEEN_EDGES = 4;
 
   // Hang limits, well above the expected figures
@@ -214,12 +214,14 @@ module ssb_search_tb;
   int    failures;
   string test_name;
 
-  task automatic fail(string message);
+  function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL %s at %t: %s", test_name, $realtime, message);
-    if (failures >= FAIL_LIMIT)
-      stop($sformatf("stopped after %0d failures", failures));
-  endtask
+    if (failures == FAIL_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d failures", test_name, failures);
+      $finish;
+    end
+  endfunction
 
   // $finish ends the run only at the end of the time step, so the caller is
   // held here until then
@@ -229,10 +231,24 @@ module ssb_search_tb;
     #(1ns);
   endtask
 
-  task automatic check_value(string what, logic [31:0] seen, logic [31:0] expected);
+  function automatic string direction(logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string outcome(logic done, logic error);
+    if (!done)
+      return "no response";
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic void check_value(string what, logic [31:0] seen, logic [31:0] expected);
     if (seen !== expected)
       fail($sformatf("%s: expected %08h, seen %08h", what, expected, seen));
-  endtask
+  endfunction
 
   // ==========================================================================
   // Other slave and address decoder
@@ -319,6 +335,7 @@ module ssb_search_tb;
   bus_request_t  bus_queue[$];
   bus_response_t bus_result[$];
   int            bus_accepted;
+  logic          bus_now;
   logic          hwdata_first_only;
 
   function automatic bus_request_t bus_item(logic write, logic [11:0] address, logic [31:0] data,
@@ -345,11 +362,11 @@ module ssb_search_tb;
 
   // Response rules that hold for every transfer, from the refusal window
   // after rst_n to the fixed responses of the slave itself
-  task automatic bus_check(bus_request_t request, bus_response_t response);
+  function automatic void bus_check(bus_request_t request, bus_response_t response);
     string  what;
     longint edges_after_rise;
 
-    what = $sformatf("%s %03h (size %0d)", request.write ? "write" : "read", request.address, request.size);
+    what = $sformatf("%s %03h (size %0d)", direction(request.write), request.address, request.size);
     if (!request.select || !request.trans[1] || !response.done)
       return;
 
@@ -362,7 +379,7 @@ module ssb_search_tb;
     if (request.address == ADDR_IRQ_EN) begin
       if (response.error || response.waits != 0)
         fail($sformatf("%s: expected OKAY without wait states, seen %s after %0d", what,
-                       response.error ? "ERROR" : "OKAY", response.waits));
+                       outcome(1'b1, response.error), response.waits));
       return;
     end
 
@@ -381,7 +398,7 @@ module ssb_search_tb;
         fail($sformatf("%s: rst_n low for %0d edges, expected ERROR, seen OKAY", what,
                        response.address_edge - rst_fall_edge));
     end
-  endtask
+  endfunction
 
   // Runs bus_queue as one pipelined sequence and leaves one bus_result per
   // entry. Transfers still open when hresetn falls get no response (done 0).
@@ -465,103 +482,126 @@ module ssb_search_tb;
     hwdata = $urandom;
   endtask
 
-  // One process serves every transfer. Verilator copies a task with timing
-  // controls into each caller, and the transfer loop copied into every
-  // register access makes the bench too large to compile.
-  logic bus_now;
-  int   bus_requests;
-  int   bus_completions;
+  // ==========================================================================
+  // Register accesses
+  // ==========================================================================
+
+  // One process serves every access and checks its response. Verilator
+  // copies a task with timing controls into each caller, and a transfer
+  // loop copied into every register access makes the bench too large to
+  // compile.
+  typedef enum int {
+    ACCESS_QUEUE,
+    ACCESS_SINGLE,
+    ACCESS_WRITE,
+    ACCESS_READ,
+    ACCESS_CHECK
+  } access_kind_t;
+
+  access_kind_t  access_kind;
+  logic          access_write;
+  logic [11:0]   access_address;
+  logic [31:0]   access_data;
+  logic [31:0]   access_mask;
+  logic          access_retry;
+  string         access_what;
+  bus_response_t access_response;
+  int            access_requests;
+  int            access_completions;
+
+  task automatic access_serve();
+    int    attempts;
+    string what;
+
+    attempts = access_retry ? 16 : 1;
+    what     = access_what != "" ? access_what
+             : $sformatf("%s %03h", direction(access_write), access_address);
+
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      if (access_kind != ACCESS_QUEUE)
+        bus_queue.push_back(bus_item(access_write, access_address, access_data));
+      bus_execute();
+      bus_now = 1'b0;
+      if (access_kind == ACCESS_QUEUE)
+        return;
+      access_response = bus_result[0];
+      if (access_kind == ACCESS_SINGLE || (access_response.done && !access_response.error))
+        break;
+    end
+
+    if (access_kind != ACCESS_SINGLE && (!access_response.done || access_response.error))
+      fail($sformatf("%s: expected OKAY, seen %s (%0d attempts)", what,
+                     outcome(access_response.done, access_response.error), attempts));
+    else if (access_kind == ACCESS_CHECK && (access_response.data & access_mask) !== (access_data & access_mask))
+      fail($sformatf("%s: expected %08h (mask %08h), seen %08h", what, access_data, access_mask, access_response.data));
+  endtask
 
   initial begin
-    bus_now         = 1'b0;
-    bus_requests    = 0;
-    bus_completions = 0;
+    bus_now            = 1'b0;
+    access_requests    = 0;
+    access_completions = 0;
     forever begin
-      wait (bus_requests != bus_completions);
-      bus_execute();
-      bus_completions++;
+      wait (access_requests != access_completions);
+      access_serve();
+      access_completions++;
     end
   end
 
-  task automatic bus_run(logic now = 1'b0);
-    bus_now = now;
-    bus_requests++;
-    wait (bus_completions == bus_requests);
+  task automatic access(access_kind_t kind, logic [11:0] address, logic [31:0] data, logic [31:0] mask,
+                        logic retry = 1'b0, logic now = 1'b0, string what = "", logic write = 1'b0);
+    wait (access_completions == access_requests);
+    access_kind    = kind;
+    access_write   = kind == ACCESS_WRITE || (kind == ACCESS_SINGLE && write);
+    access_address = address;
+    access_data    = data;
+    access_mask    = mask;
+    access_retry   = retry;
+    access_what    = what;
+    bus_now        = now;
+    access_requests++;
+    wait (access_completions == access_requests);
   endtask
 
+  task automatic bus_run(logic now = 1'b0);
+    access(ACCESS_QUEUE, 12'h000, 32'h0, 32'h0, 1'b0, now);
+  endtask
+
+  // One transfer without checks of its own
   task automatic bus_single(logic write, logic [11:0] address, logic [31:0] data,
                             output bus_response_t response, input logic now = 1'b0);
-    bus_queue.push_back(bus_item(write, address, data));
-    bus_run(now);
-    response = bus_result[0];
+    access(ACCESS_SINGLE, address, data, 32'h0, 1'b0, now, "", write);
+    response = access_response;
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
-    bus_response_t response;
-
-    bus_single(1'b1, address, data, response);
-    if (!response.done || response.error)
-      fail($sformatf("write %03h = %08h: expected OKAY, seen %s", address, data,
-                     response.done ? "ERROR" : "no response"));
+    access(ACCESS_WRITE, address, data, 32'hFFFF_FFFF);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
-    bus_response_t response;
-
-    bus_single(1'b0, address, 32'h0, response);
-    data = response.data;
-    if (!response.done || response.error)
-      fail($sformatf("read %03h: expected OKAY, seen %s", address,
-                     response.done ? "ERROR" : "no response"));
+    access(ACCESS_READ, address, 32'h0, 32'hFFFF_FFFF);
+    data = access_response.data;
   endtask
 
   task automatic reg_check(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] seen;
-
-    reg_read(address, seen);
-    if ((seen & mask) !== (expected & mask))
-      fail($sformatf("read %03h: expected %08h (mask %08h), seen %08h", address, expected, mask, seen));
+    access(ACCESS_CHECK, address, expected, mask);
   endtask
 
   // Firmware retries an ERROR in the refusal window after rst_n
   task automatic reg_read_retry(logic [11:0] address, output logic [31:0] data);
-    bus_response_t response;
-
-    for (int attempt = 0; attempt < 16; attempt++) begin
-      bus_single(1'b0, address, 32'h0, response);
-      if (response.done && !response.error) begin
-        data = response.data;
-        return;
-      end
-    end
-    data = 32'h0;
-    fail($sformatf("read %03h: still refused after 16 attempts", address));
+    access(ACCESS_READ, address, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    data = access_response.data;
   endtask
 
   task automatic reg_write_retry(logic [11:0] address, logic [31:0] data);
-    bus_response_t response;
-
-    for (int attempt = 0; attempt < 16; attempt++) begin
-      bus_single(1'b1, address, data, response);
-      if (response.done && !response.error)
-        return;
-    end
-    fail($sformatf("write %03h: still refused after 16 attempts", address));
+    access(ACCESS_WRITE, address, data, 32'hFFFF_FFFF, 1'b1);
   endtask
 
   task automatic reg_check_retry(logic [11:0] address, logic [31:0] expected);
-    logic [31:0] seen;
-
-    reg_read_retry(address, seen);
-    check_value($sformatf("read %03h", address), seen, expected);
+    access(ACCESS_CHECK, address, expected, 32'hFFFF_FFFF, 1'b1);
   endtask
 
   task automatic status_check(logic [31:0] expected, string what, logic [31:0] mask = ST_ALL);
-    logic [31:0] status;
-
-    reg_read(ADDR_STATUS, status);
-    if ((status & mask) !== (expected & mask))
-      fail($sformatf("STATUS %s: expected %08h (mask %08h), seen %08h", what, expected, mask, status));
+    access(ACCESS_CHECK, ADDR_STATUS, expected, mask, 1'b0, 1'b0, {"STATUS ", what});
   endtask
 
   task automatic status_wait(logic [31:0] bits, logic [31:0] level, int timeout, string what);
@@ -872,7 +912,7 @@ module ssb_search_tb;
     logic [31:0]   seen;
     string         what;
 
-    what = $sformatf("%s cut by a %0.1f ns rst_n pulse %0d cycles in", write ? "write" : "read", low_ns, delay);
+    what = $sformatf("%s cut by a %0.1f ns rst_n pulse %0d cycles in", direction(write), low_ns, delay);
     reg_write_retry(ADDR_RATE_STEP, 32'h0000_00A5);
     hclk_wait(2);
 
@@ -1021,7 +1061,7 @@ module ssb_search_tb;
     logic [31:0]   seen;
     string         what;
 
-    what = $sformatf("%s %03h cut by a %0d-cycle hresetn %0d cycles in", write ? "write" : "read",
+    what = $sformatf("%s %03h cut by a %0d-cycle hresetn %0d cycles in", direction(write),
                      cut_address, cycles, delay);
     reg_read(cut_address, old_value);
     reg_read(next_address, next_value);
@@ -1064,7 +1104,6 @@ module ssb_search_tb;
 
   task automatic run_fabric_reset();
     bus_response_t response;
-    logic [31:0]   seen;
 
     case_load("workload");
     reset_all();
@@ -1161,7 +1200,7 @@ module ssb_search_tb;
     hclk_wait(SERVED_EDGE);
     reg_read(ADDR_CAPCFG, seen);
     if (write)
-      check_value($sformatf("CAPCFG after a write at edge %0d with %s", edge_number, response.error ? "ERROR" : "OKAY"),
+      check_value($sformatf("CAPCFG after a write at edge %0d with %s", edge_number, outcome(1'b1, response.error)),
                   seen, response.error ? 32'h0 : value);
   endtask
 
@@ -1430,10 +1469,13 @@ module ssb_search_tb;
     clk_wait(3000);
     status_check(ST_CAND_READY | bursts, "after the aborted SSS stage");
 
-    // CAPTURE with SEARCH while idle starts the capture alone
+    // CAPTURE with SEARCH in one write is rejected
     reg_write(ADDR_STATUS, ST_CAND_READY);
     reg_write(ADDR_CTRL, CTRL_CAPTURE | CTRL_SEARCH);
-    status_check(ST_CAP_BUSY, "after CAPTURE with SEARCH", ST_BUSY | ST_FLAGS | ST_BURSTS);
+    status_check(ST_ERROR, "after CAPTURE with SEARCH", ST_BUSY | ST_FLAGS);
+    reg_write(ADDR_STATUS, ST_ERROR);
+    reg_write(ADDR_CTRL, CTRL_CAPTURE);
+    status_check(ST_CAP_BUSY, "after CAPTURE", ST_BUSY | ST_FLAGS | ST_BURSTS);
     fe_samples(1'b1, 60);
     reg_write(ADDR_CTRL, CTRL_ABORT | CTRL_SEARCH);
     status_check(32'h0, "after ABORT with SEARCH in a capture", ST_BUSY | ST_FLAGS | ST_BURSTS);
@@ -1608,6 +1650,7 @@ module ssb_search_tb;
       "saturate":      run_case("saturate", 1'b0);
       "ties":          run_case("ties", 1'b0);
       "root0":         run_case("root0", 1'b0);
+      "lags5":         run_case("lags5", 1'b0);
       "engine_reset":  run_engine_reset();
       "fabric_reset":  run_fabric_reset();
       "reset_phases":  run_reset_phases();
