@@ -280,21 +280,32 @@ index 0 of burst 0 to sample index 0 of burst b, modulo 2^20, so T_0 = 0.
 
 Trajectory t has ``DELAY0`` (5 bits, unsigned), ``DRIFT`` (8 bits, signed, in
 1/16 sample per burst), ``F0`` (24 bits, signed, in 2^-24 cycle per sample)
-and ``R`` (16 bits, signed, in 2^-40 cycle per sample squared). For burst b
-of trajectory t the sequencer computes, with T = T_b:
+and ``R`` (16 bits, signed, in 2^-40 cycle per sample squared). Its phase is
+F0 T + R T^2 / 2 cycles at time T, counted in valid samples from sample
+index 0 of burst 0.
 
-- start offset s_b = clamp(DELAY0 + floor(DRIFT x b / 16), 0, 16)
-- a = R x T, 36 bits signed
-- start frequency f_b = F0 x 2^16 + a, 40 bits modulo 2^40
+Burst b of trajectory t starts its passes at offset
+s_b = clamp(DELAY0 + floor(DRIFT x b / 16), 0, 16) in its window. A pass whose
+first sample has index D in its burst is given the trajectory's phase and
+frequency at that sample. With T = T_b + D (21 bits, unsigned) the sequencer
+computes:
+
+- a = R x T, 37 bits signed
+- start frequency f = F0 x 2^16 + a, 40 bits modulo 2^40
 - g = F0 x 2^8 + floor(a / 2^9), signed
-- start phase phi_b = floor(((g x T) mod 2^32) / 2^8), 24 bits
+- start phase phi = floor(((g x T) mod 2^32) / 2^8), 24 bits
+
+A PSS pass of lag group g has D = ``PSS_DELAY`` + s_b + ``LAGS`` x g, and an
+SSS pass for lag l has D = ``PSS_DELAY`` + 160 + ``SSS_GAP`` + s_b + l. Every
+pass therefore dechirps in the same absolute phase, so the SSS sums keep the
+phase of the PSS sum that references them.
 
 6.4 Lane dechirp
 ----------------
 
 A lane pass reads K consecutive samples x(0) to x(K - 1) of one burst from its
 bank, one per cycle, and runs a quadratic-phase NCO with phase P (24 bits),
-frequency F (40 bits) and rate R. P(0) = phi_b and F(0) = f_b. For each sample
+frequency F (40 bits) and rate R. P(0) = phi and F(0) = f of the pass. For each sample
 n:
 
 - p = P(n) >> 16, c = NCO_COS[p], s = NCO_SIN[p]
@@ -314,7 +325,8 @@ For root r and lag i (0 to ``LAGS`` - 1), with A = -1 where PSS_REF_I[r][n] is
 - C_I = sum over n = 0 to 127 of (A yI(n + i) + B yQ(n + i))
 - C_Q = sum over n = 0 to 127 of (A yQ(n + i) - B yI(n + i))
 
-C_I and C_Q are 18 bits signed. The pass is for lag l = ``LAGS`` x g + i.
+C_I and C_Q are 18 bits signed (their magnitude never exceeds 32,640). The
+pass is for lag l = ``LAGS`` x g + i.
 
 6.6 Rate rotation and accumulation
 ----------------------------------
@@ -329,7 +341,8 @@ For the PSS search L is (C_I, C_Q). Each update writes
 M = r on the first update of an entry in a job (burst 0), and
 M = (sat16(M_I + rI), sat16(M_Q + rQ)) otherwise. A job is one trajectory and
 one lag group. The updates of one entry are applied in increasing burst order.
-Lags above 15 are dropped (``LAGS`` of 5 or 6 only).
+Lags above 15, which the last group reaches at every ``LAGS`` but 4, are
+dropped.
 
 6.7 Search schedule
 -------------------
@@ -421,7 +434,7 @@ Fields not listed read 0. Every register resets to 0 except ID.
 -----------------------
 
 The sequencer loads each lane's next pass on ``par_load[k]`` with
-``par_addr`` (sample address), ``par_phase`` (phi_b), ``par_freq`` (f_b) and
+``par_addr`` (sample address), ``par_phase`` (phi), ``par_freq`` (f) and
 ``par_rate`` (R), and starts it on ``pass_start[k]`` with ``pass_sss``
 selecting an SSS pass. A lane raises ``lane_busy`` from ``pass_start`` until
 its results are in its holding registers. At the end of a PSS pass it pulses

@@ -160,11 +160,6 @@ def signal_case(name, seed, settings, paths, noise):
     return Case(name, settings, stream(rng, starts, sample_i, sample_q), tuple(paths))
 
 
-# The SSS pass restarts the NCO at phi_b, so the SSS sums turn against the
-# PSS sum by F0 x (SSS_GAP + 160 + i) cycles, i being the lag within its group.
-# The planted F0 values keep that near a whole turn, because the real-part
-# correlation loses the sequence near half a turn.
-
 def workload_case(name="workload", lags=4):
     settings = Settings(
         trajectories=trajectories({5: Trajectory(delay0=6, drift=5, freq=-61_240, rate=11_800)}),
@@ -175,7 +170,7 @@ def workload_case(name="workload", lags=4):
 
 def root0_case():
     settings = Settings(
-        trajectories=trajectories({1: Trajectory(delay0=3, drift=-4, freq=64_000, rate=-7_000)}),
+        trajectories=trajectories({1: Trajectory(delay0=3, drift=-4, freq=30_550, rate=-7_000)}),
         pss_delay=8, sss_gap=114, rate_step=7, lags=4)
     paths = [Path(trajectory=1, lag=7, hypothesis=2, root=0, nid1=58, amplitude=30.0, phase=0.71)]
     return signal_case("root0", 1104, settings, paths, noise=10.0)

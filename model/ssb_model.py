@@ -69,6 +69,12 @@ def check_width(value, width, what):
     return value
 
 
+def check_unsigned(value, width, what):
+    if not 0 <= value < (1 << width):
+        raise ValueError(f"{what} = {value} does not fit {width} bits unsigned")
+    return value
+
+
 def sat16(value):
     return max(-32768, min(32767, value))
 
@@ -225,12 +231,14 @@ def read_samples(bank, address, count):
 PassParameters = namedtuple("PassParameters", "start phase freq")
 
 
-def pass_parameters(trajectory, burst, timestamp):
+def pass_parameters(trajectory, burst, timestamp, offset=0):
+    """Parameters of a pass whose first sample lies offset + s_b samples after sample 0 of the burst."""
     start = min(max(trajectory.delay0 + ((trajectory.drift * burst) >> 4), 0), MAX_START)
-    product = check_width(trajectory.rate * timestamp, 36, "R x T")
+    time = check_unsigned(timestamp + offset + start, 21, "T")
+    product = check_width(trajectory.rate * time, 37, "R x T")
     freq = (trajectory.freq * (1 << 16) + product) % (1 << 40)
     slope = trajectory.freq * (1 << 8) + (product >> 9)
-    phase = ((slope * timestamp) % (1 << 32)) >> 8
+    phase = ((slope * time) % (1 << 32)) >> 8
     return PassParameters(start, phase, freq)
 
 
@@ -336,7 +344,8 @@ def search(capture_result, settings):
                 results = []
                 for lane in range(BANKS):
                     burst = BANKS * round_index + lane
-                    parameters = pass_parameters(trajectory, burst, timestamps[burst])
+                    parameters = pass_parameters(trajectory, burst, timestamps[burst],
+                                                 settings.pss_delay + lags * group)
                     address = REGION * round_index + parameters.start + lags * group
                     out_i, out_q = lane_pass(capture_result.banks[lane], address,
                                              FFT_SIZE + lags - 1, parameters, trajectory.rate)
@@ -479,7 +488,8 @@ def sss_stage(capture_result, settings, candidates, bank):
 
         for burst in range(BURSTS):
             timestamp = capture_result.timestamps[burst]
-            parameters = pass_parameters(trajectory, burst, timestamp)
+            offset = settings.pss_delay + WINDOW + settings.sss_gap + candidate.lag
+            parameters = pass_parameters(trajectory, burst, timestamp, offset)
             address = REGION * (burst // BANKS) + WINDOW + parameters.start + candidate.lag
             out_i, out_q = lane_pass(capture_result.banks[burst % BANKS], address,
                                      FFT_SIZE, parameters, trajectory.rate)

@@ -99,11 +99,13 @@ def test_pass_parameters_follow_the_trajectory():
                                 rate=int(rng.integers(-2**15, 2**15)))
         burst = int(rng.integers(0, 12))
         timestamp = int(rng.integers(0, 2**20))
-        parameters = model.pass_parameters(trajectory, burst, timestamp)
+        offset = int(rng.integers(0, 2**11))
+        parameters = model.pass_parameters(trajectory, burst, timestamp, offset)
 
         start = trajectory.delay0 + math.floor(trajectory.drift * burst / 16)
         assert parameters.start == min(max(start, 0), 16)
 
+        timestamp += offset + parameters.start
         cycles = trajectory.freq * timestamp / 2**24 + trajectory.rate * timestamp**2 / 2**41
         error = (parameters.phase / 2**24 - cycles + 0.5) % 1 - 0.5
         assert abs(error) < 2**-11

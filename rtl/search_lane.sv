@@ -15,6 +15,9 @@ module search_lane #(
   input  logic [39:0]      par_freq,
   input  logic [15:0]      par_rate,
   input  logic             pass_start,
+  /* verilator lint_off SYMRSVDWORD */
+  input  logic             abort,
+  /* verilator lint_on SYMRSVDWORD */
   input  logic             pass_sss,
   output logic             lane_busy,
   output logic             res_valid,
@@ -74,6 +77,8 @@ module search_lane #(
       reading      <= 1'b0;
       read_address <= '0;
       read_count   <= '0;
+    end else if (abort) begin
+      reading      <= 1'b0;
     end else if (pass_start) begin
       pass_is_sss  <= pass_sss;
       reading      <= 1'b1;
@@ -89,7 +94,7 @@ module search_lane #(
   assign mem_read = reading;
   assign mem_addr = read_address[9:1];
 
-  // Requests in flight are dropped by a new pass_start
+  // Requests in flight are dropped by a new pass_start or an abort
   logic [READ_LATENCY-1:0] read_pending;
   logic [READ_LATENCY-1:0] read_half;
   logic                    data_valid;
@@ -98,7 +103,7 @@ module search_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
-    end else if (pass_start) begin
+    end else if (pass_start || abort) begin
       read_pending <= '0;
     end else begin
       read_pending <= {read_pending[READ_LATENCY-2:0], reading};
@@ -210,7 +215,7 @@ module search_lane #(
       reference_index <= '0;
       step_valid      <= 1'b0;
       step_last       <= 1'b0;
-    end else if (pass_start) begin
+    end else if (pass_start || abort) begin
       sample_valid    <= 1'b0;
       product_valid   <= 1'b0;
       mix_valid       <= 1'b0;
@@ -244,9 +249,11 @@ module search_lane #(
       lane_busy         <= 1'b0;
     end else begin
       accumulator_clear <= pass_start && !pass_sss;
-      transfer          <= step_valid && step_last;
-      res_valid         <= transfer;
-      if (pass_start) begin
+      transfer          <= step_valid && step_last && !abort;
+      res_valid         <= transfer && !abort;
+      if (abort) begin
+        lane_busy <= 1'b0;
+      end else if (pass_start) begin
         lane_busy <= 1'b1;
       end else if (transfer || stream_last) begin
         lane_busy <= 1'b0;

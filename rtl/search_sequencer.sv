@@ -11,6 +11,8 @@ module search_sequencer #(
   /* verilator lint_off SYMRSVDWORD */
   input  logic            abort,
   /* verilator lint_on SYMRSVDWORD */
+  input  logic [9:0]      pss_delay,
+  input  logic [9:0]      sss_gap,
   output logic [2:0]      traj_sel,
   input  logic [4:0]      traj_delay0,
   input  logic [7:0]      traj_drift,
@@ -75,11 +77,12 @@ module search_sequencer #(
   logic       in_flight;
   logic [1:0] settle_count;
 
-  logic [4:0] calc_step;
-  logic [2:0] calc_traj;
-  logic [3:0] calc_burst;
-  logic [1:0] calc_lane;
-  logic [9:0] calc_offset;
+  logic [4:0]  calc_step;
+  logic [2:0]  calc_traj;
+  logic [3:0]  calc_burst;
+  logic [1:0]  calc_lane;
+  logic [9:0]  calc_offset;
+  logic [11:0] calc_delay;
 
   assign traj_sel = calc_traj;
   assign ts_sel   = calc_burst;
@@ -110,18 +113,20 @@ module search_sequencer #(
     end
   end
 
-  // Sample address of the pass, less its start offset
-  logic [1:0] setup_row;
-  logic [9:0] row_base;
-  logic [8:0] setup_cand;
-  logic [9:0] lag_base;
-  logic [9:0] setup_offset;
+  // Sample address and sample index of the pass, both less its start offset
+  logic [1:0]  setup_row;
+  logic [9:0]  row_base;
+  logic [8:0]  setup_cand;
+  logic [4:0]  lag_base;
+  logic [9:0]  setup_offset;
+  logic [11:0] setup_delay;
 
   assign setup_row    = sss_stage ? burst_count[3:2] : next_index;
   assign row_base     = {setup_row, 8'd0} + {2'd0, setup_row, 6'd0};
   assign setup_cand   = cand_addr[cand_count];
-  assign lag_base     = sss_stage ? 10'd160 + {6'd0, setup_cand[5:2]} : 10'(5'(LAGS) * {2'd0, next_group});
-  assign setup_offset = row_base + lag_base;
+  assign lag_base     = sss_stage ? {1'b0, setup_cand[5:2]} : 5'(LAGS) * {2'd0, next_group};
+  assign setup_offset = row_base + (sss_stage ? 10'd160 : 10'd0) + {5'd0, lag_base};
+  assign setup_delay  = {2'd0, pss_delay} + (sss_stage ? 12'd160 + {2'd0, sss_gap} : 12'd0) + {7'd0, lag_base};
 
   // ==========================================================================
   // Stage control
@@ -132,7 +137,7 @@ module search_sequencer #(
   logic       sss_go;
   logic [1:0] previous_lane;
 
-  assign calc_last     = (state == STATE_CALC) && (calc_step == 5'd18);
+  assign calc_last     = (state == STATE_CALC) && (calc_step == 5'd21);
   assign previous_lane = calc_lane - 2'd1;
   assign round_go      = (state == STATE_READY) && !sss_stage
                          && (!in_flight || res_valid)
@@ -156,6 +161,7 @@ module search_sequencer #(
       calc_burst   <= 4'd0;
       calc_lane    <= 2'd0;
       calc_offset  <= 10'd0;
+      calc_delay   <= 12'd0;
     end else if (abort) begin
       state        <= STATE_IDLE;
     end else if (search_start) begin
@@ -174,6 +180,7 @@ module search_sequencer #(
           calc_burst  <= sss_stage ? burst_count : {next_index, 2'd0};
           calc_lane   <= sss_stage ? burst_count[1:0] : 2'd0;
           calc_offset <= setup_offset;
+          calc_delay  <= setup_delay;
         end
 
         // PSS rounds load the four lanes back to back
@@ -260,84 +267,110 @@ module search_sequencer #(
   // Shared multiplier
   // ==========================================================================
 
-  // A product takes the unsigned operand in four 5-bit digits, least
-  // significant first. Stage 1 forms one digit's partial product, stage 2
-  // adds it to the running sum and shifts out five finished bits, so the
-  // widest carry chain is 22 bits.
+  // A product takes the unsigned operand in 6-bit digits, least significant
+  // first. Stage 1 forms one digit's partial product, stage 2 adds it to the
+  // running sum and shifts out six finished bits, so the widest carry chain
+  // is 23 bits.
   logic               digit_load;
   logic               digit_first;
   logic signed [16:0] multiplicand;
-  logic [19:0]        digits;
-  logic signed [21:0] partial;
-  logic signed [21:0] sum_high;
-  logic [14:0]        sum_low;
-  logic [35:0]        product;
+  logic [23:0]        digits;
+  logic signed [22:0] partial;
+  logic signed [22:0] sum_high;
+  logic [17:0]        sum_low;
+  logic [36:0]        product;
 
-  logic [7:0]  drift_value;
+  logic [20:0] time_value;
   logic [4:0]  delay0_value;
   logic [31:0] phase_slope;
 
-  assign digit_load  = (calc_step[1:0] == 2'd0) && (calc_step <= 5'd12);
-  assign digit_first = calc_step[1:0] == 2'd2;
-  assign product     = {sum_high[20:0], sum_low};
+  // Products: DRIFT x b loaded at step 0 and complete at step 3 (one digit),
+  // R x T at steps 4 and 10, slope x T in halves at 11 and 17, 15 and 21
+  always_comb begin
+    case (calc_step)
+      5'd0:    digit_load = 1'b1;
+      5'd4:    digit_load = 1'b1;
+      5'd11:   digit_load = 1'b1;
+      5'd15:   digit_load = 1'b1;
+      default: digit_load = 1'b0;
+    endcase
+    case (calc_step)
+      5'd2:    digit_first = 1'b1;
+      5'd6:    digit_first = 1'b1;
+      5'd13:   digit_first = 1'b1;
+      5'd17:   digit_first = 1'b1;
+      default: digit_first = 1'b0;
+    endcase
+  end
 
-  // Operands: R x T, DRIFT x b, then the slope against T in two halves
+  assign product = {sum_high[18:0], sum_low};
+
   always_ff @(posedge clk) begin
     if (digit_load) begin
-      case (calc_step[3:2])
-        2'd0: begin
-          multiplicand <= {traj_rate[15], traj_rate};
-          digits       <= ts_read;
+      case (calc_step)
+        5'd0: begin
+          multiplicand <= {{9{traj_drift[7]}}, traj_drift};
+          digits       <= {20'd0, calc_burst};
         end
-        2'd1: begin
-          multiplicand <= {{9{drift_value[7]}}, drift_value};
-          digits       <= {16'd0, calc_burst};
+        5'd4: begin
+          multiplicand <= {par_rate[15], par_rate};
+          digits       <= {3'd0, time_value};
         end
-        2'd2: begin
+        5'd11: begin
           multiplicand <= {1'b0, phase_slope[15:0]};
-          digits       <= ts_read;
+          digits       <= {3'd0, time_value};
         end
         default: begin
           multiplicand <= {1'b0, phase_slope[31:16]};
-          digits       <= ts_read;
+          digits       <= {3'd0, time_value};
         end
       endcase
     end else begin
-      digits <= {5'd0, digits[19:5]};
+      digits <= {6'd0, digits[23:6]};
     end
   end
 
   always_ff @(posedge clk) begin
-    partial <= 22'(multiplicand * $signed({1'b0, digits[4:0]}));
+    partial <= 23'(multiplicand * $signed({1'b0, digits[5:0]}));
     if (digit_first) begin
       sum_high <= partial;
     end else begin
-      sum_high <= (sum_high >>> 5) + partial;
+      sum_high <= (sum_high >>> 6) + partial;
     end
-    sum_low <= {sum_high[4:0], sum_low[14:5]};
+    sum_low <= {sum_high[5:0], sum_low[17:6]};
   end
 
   // ==========================================================================
   // Pass parameters
   // ==========================================================================
 
-  // Products are complete at steps 6 (R x T), 10 (DRIFT x b), 14 and 18
-  // (slope x T, low and high half).
   logic signed [9:0] start_sum;
   logic [4:0]        start_offset;
 
-  assign start_sum    = $signed({5'd0, delay0_value}) + $signed({{2{product[11]}}, product[11:4]});
+  assign start_sum    = $signed({5'd0, delay0_value}) + $signed({{2{sum_high[11]}}, sum_high[11:4]});
   assign start_offset = start_sum[9] ? 5'd0 : (start_sum > 10'sd16) ? 5'd16 : start_sum[4:0];
 
+  // T of the pass is built up in time_value: T_b, then the sample index of
+  // the pass less s_b, then s_b.
   always_ff @(posedge clk) begin
     if (state == STATE_CALC) begin
-      if (calc_step == 5'd0) begin
-        drift_value  <= traj_drift;
-        delay0_value <= traj_delay0;
-      end
-      if (calc_step == 5'd6) begin
-        phase_slope <= {par_freq[39:16] + {{5{product[35]}}, product[35:17]}, product[16:9]};
-      end
+      case (calc_step)
+        5'd0: begin
+          time_value   <= {1'b0, ts_read};
+          delay0_value <= traj_delay0;
+        end
+        5'd1: begin
+          time_value <= time_value + {9'd0, calc_delay};
+        end
+        5'd3: begin
+          time_value <= time_value + {16'd0, start_offset};
+        end
+        5'd10: begin
+          phase_slope <= {par_freq[39:16] + {{4{product[36]}}, product[36:17]}, product[16:9]};
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -357,16 +390,16 @@ module search_sequencer #(
             par_rate <= traj_rate;
             par_freq <= {traj_freq, 16'd0};
           end
-          5'd6: begin
-            par_freq <= {par_freq[39:16] + {{4{product[35]}}, product[35:16]}, product[15:0]};
-          end
-          5'd10: begin
+          5'd3: begin
             par_addr <= calc_offset + {5'd0, start_offset};
           end
-          5'd14: begin
+          5'd10: begin
+            par_freq <= {par_freq[39:16] + {{3{product[36]}}, product[36:16]}, product[15:0]};
+          end
+          5'd17: begin
             par_phase <= product[31:8];
           end
-          5'd18: begin
+          5'd21: begin
             par_phase           <= {par_phase[23:8] + product[15:0], par_phase[7:0]};
             par_load[calc_lane] <= 1'b1;
           end
