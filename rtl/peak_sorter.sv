@@ -39,10 +39,11 @@ module peak_sorter (
   logic [1:0] store_slot;
   logic       sample_valid;
   logic       square_valid;
+  logic       half_valid;
   logic       magnitude_valid;
   logic       pipeline_busy;
 
-  assign pipeline_busy = (|read_tag) || sample_valid || square_valid || magnitude_valid;
+  assign pipeline_busy = (|read_tag) || sample_valid || square_valid || half_valid || magnitude_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,21 +133,27 @@ module peak_sorter (
   logic        [15:0] sample_q  [3];
   logic        [30:0] square_i  [3];
   logic        [30:0] square_q  [3];
+  logic        [16:0] low_sum   [3];
+  logic        [14:0] high_i    [3];
+  logic        [14:0] high_q    [3];
   logic        [31:0] magnitude [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid    <= 1'b0;
       square_valid    <= 1'b0;
+      half_valid      <= 1'b0;
       magnitude_valid <= 1'b0;
     end else if (abort || sort_start) begin
       sample_valid    <= 1'b0;
       square_valid    <= 1'b0;
+      half_valid      <= 1'b0;
       magnitude_valid <= 1'b0;
     end else begin
       sample_valid    <= read_tag[2];
       square_valid    <= sample_valid;
-      magnitude_valid <= square_valid;
+      half_valid      <= square_valid;
+      magnitude_valid <= half_valid;
     end
   end
 
@@ -158,7 +165,12 @@ module peak_sorter (
       end
       square_i[root]  <= square(sample_i[root]);
       square_q[root]  <= square(sample_q[root]);
-      magnitude[root] <= 32'(square_i[root]) + 32'(square_q[root]);
+      // The sum of the squares takes two cycles, split at bit 16, so that
+      // its carry chain stays well inside the period at the slow corner
+      low_sum[root]   <= 17'(square_i[root][15:0]) + 17'(square_q[root][15:0]);
+      high_i[root]    <= square_i[root][30:16];
+      high_q[root]    <= square_q[root][30:16];
+      magnitude[root] <= {16'(high_i[root]) + 16'(high_q[root]) + 16'(low_sum[root][16]), low_sum[root][15:0]};
     end
   end
 
