@@ -1488,6 +1488,12 @@ module ssb_search_tb;
   // Run: registers
   // ==========================================================================
 
+  function automatic logic [31:0] traj_salt(int trajectory, int offset);
+    logic [31:0] seed;
+    seed = 32'(16 * trajectory + offset + 1) * 32'h9E37_79B1;
+    return seed ^ (seed >> 13);
+  endfunction
+
   function automatic logic [31:0] traj_mask(int offset);
     case (offset)
       0:       return MASK_TRAJ_DELAY;
@@ -1523,14 +1529,15 @@ module ssb_search_tb;
       reg_check(ADDR_IRQ_EN, patterns[p] & MASK_IRQ_EN);
       reg_check(ADDR_CAPCFG, patterns[p] & MASK_CAPCFG);
       reg_check(ADDR_RATE_STEP, patterns[p] & MASK_RATE_STEP);
+      // Each trajectory field gets its own value in every bit, so that a
+      // write that reaches another trajectory's register shows
       for (int trajectory = 0; trajectory < 8; trajectory++)
         for (int offset = 0; offset < 12; offset += 4)
-          reg_write(ADDR_TRAJ + 12'(16 * trajectory + offset),
-                    patterns[p] ^ {trajectory[3:0], 4'(offset), 16'h0, trajectory[3:0], 4'(offset)});
+          reg_write(ADDR_TRAJ + 12'(16 * trajectory + offset), patterns[p] ^ traj_salt(trajectory, offset));
       for (int trajectory = 0; trajectory < 8; trajectory++)
         for (int offset = 0; offset < 12; offset += 4)
           reg_check(ADDR_TRAJ + 12'(16 * trajectory + offset),
-                    (patterns[p] ^ {trajectory[3:0], 4'(offset), 16'h0, trajectory[3:0], 4'(offset)}) & traj_mask(offset));
+                    (patterns[p] ^ traj_salt(trajectory, offset)) & traj_mask(offset));
     end
     status_check(32'h0, "after the RW patterns");
 
