@@ -1539,6 +1539,15 @@ module ssb_search_tb;
           reg_check(ADDR_TRAJ + 12'(16 * trajectory + offset),
                     (patterns[p] ^ traj_salt(trajectory, offset)) & traj_mask(offset));
     end
+
+    // Every trajectory field is read back after each later write, so that a
+    // write that also reaches another trajectory's register shows
+    for (int written = 0; written < 24; written++) begin
+      reg_write(ADDR_TRAJ + 12'(16 * (written / 3) + 4 * (written % 3)), traj_salt(written / 3, 4 * (written % 3)));
+      for (int earlier = 0; earlier <= written; earlier++)
+        reg_check(ADDR_TRAJ + 12'(16 * (earlier / 3) + 4 * (earlier % 3)),
+                  traj_salt(earlier / 3, 4 * (earlier % 3)) & traj_mask(4 * (earlier % 3)));
+    end
     status_check(32'h0, "after the RW patterns");
 
     // W1 bits, W1C flags and the RO bits of STATUS
