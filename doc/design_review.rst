@@ -12,21 +12,22 @@ GADFLY-SSE SSB search engine: design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and again later from the same documents. Each finding that held is
 listed in the following table with the test or run that covers it. The state
-column says whether that test or run has been done on the current design.
+column says whether that test or run has passed on the current design
+(commit 73965db for the bench runs), or is still open.
 
 ====== ======== ========================================== ============================================= ================================== ==========
 Id     Severity Failing case                               Fix                                           Covered by                         State
 ====== ======== ========================================== ============================================= ================================== ==========
-DR-01  serious  Candidate 0's first SSS term is added to   The first burst of each candidate writes      bench runs workload and root0,     open
+DR-01  serious  Candidate 0's first SSS term is added to   The first burst of each candidate writes      bench runs workload and root0,     passed
                 the root-0 PSS metric left at the same     without reading (combiner engine 0).          SSS result against the model
                 address of metric bank 0.
-DR-02  serious  A root-0 candidate's PSS sum is            The peak sorter keeps each candidate's        bench run root0 (candidate         open
+DR-02  serious  A root-0 candidate's PSS sum is            The peak sorter keeps each candidate's        bench run root0 (candidate         passed
                 overwritten by an SSS sum before the       complex sum in its own registers.             address below 508)
                 correlator reads its phase.
-DR-03  serious  A short reset of one domain during an      The three handshake rules, holding registers  bench runs engine_reset and        open
+DR-03  serious  A short reset of one domain during an      The three handshake rules, holding registers  bench runs engine_reset and        passed
                 open access repeats the access or returns  without reset, and an engine_ready level      fabric_reset
                 stale read data.                           that needs the request seen low.
-DR-04  serious  The first access after a reset is lost or  hresetn resets the fabric directly. The       bench runs engine_reset,           open
+DR-04  serious  The first access after a reset is lost or  hresetn resets the fabric directly. The       bench runs engine_reset,           passed
                 refused, and the refusal window after      refusal window after rst_n has stated bounds  fabric_reset and reset_phases
                 rst_n is not stated.                       (specification, section 9.4).
 DR-05  serious  ECO 2's flag sets again after it is        Saturation qualified by the engine's write    ECO 2 bench run                    open
@@ -41,19 +42,38 @@ DR-08  serious  A clock root at the band centre breaks the Root at the west mout
 DR-09  serious  The AHB-Lite channel is over-full.         20 um bank channel, AHB-Lite mouth of 90 um   pin placement and global-route     open
                                                            or more, u_met2's south port through the      overflow in that channel
                                                            east channel with an extra register stage.
-DR-10  minor    The search cycle count was understated.    Schedule recomputed (about 15,100 cycles).    FIGURE pss_cycles, workload run    open
-DR-11  minor    At five or six lags the last group         Updates past lag 15 are dropped.              model at LAGS 5 and 6, RTL         open
+DR-10  minor    The search cycle count was understated.    Schedule recomputed (about 15,100 cycles).    FIGURE pss_cycles, workload run    passed
+DR-11  minor    At five or six lags the last group         Updates past lag 15 are dropped.              model at LAGS 5 and 6, RTL         passed
                 overwrites lags 0 to 3.                                                                  simulation at LAGS 5
 DR-12  minor    Port 1 tie pins of the buffer banks lie on Tie cells beside those pins, counted in the    routed design, no unconnected      open
                 several faces.                             channel budgets.                              macro input
-SR-01  serious  A one-hclk hresetn pulse just after the    The engine side's ready level is cleared by   bench run reset_phases, swept      open
+SR-01  serious  A one-hclk hresetn pulse just after the    The engine side's ready level is cleared by   bench run reset_phases, swept      passed
                 engine sampled a request lets the old      every hresetn and returns only after the      hresetn pulses
                 acknowledge complete the next access with  request is seen low, so the fabric waits for
                 the old read data.                         that echo before a new request.
-SR-02  serious  The number of refused cycles after rst_n   The specification gives a minimum and a       bench run reset_phases, swept      open
+SR-02  serious  The number of refused cycles after rst_n   The specification gives a minimum and a       bench run reset_phases, swept      passed
                 cannot be exact, since rst_n is            maximum with either response between.        rst_n phases
                 asynchronous to both clocks.
-SR-03  serious  A new capture can overwrite bursts that    CAPTURE is rejected with ERROR from search    bench run capture_rules            open
+SR-03  serious  A new capture can overwrite bursts that    CAPTURE is rejected with ERROR from search    bench run capture_rules            passed
                 the SSS stage still reads.                 start until the SSS stage ends, and strobes
                                                            are ignored while no capture is armed.
+====== ======== ========================================== ============================================= ================================== ==========
+
+2. Findings of the implementation
+=================================
+
+Work on the design found the faults in the following table, which the plan
+did not have. Each is fixed in the design and covered as shown.
+
+====== ======== ========================================== ============================================= ================================== ==========
+Id     Severity Failing case                               Fix                                           Covered by                         State
+====== ======== ========================================== ============================================= ================================== ==========
+IM-01  serious  Every pass started its NCO at the phase of Each pass takes the trajectory's phase and    model, and the root0 case at       passed
+                sample 0 of its burst, so the SSS sums     frequency at its own first sample             F0 = 30,550, where the old rule
+                turned against the PSS sum by F0 x (160 +  (specification, section 6.3).                 gave N_ID1 135 for the planted 58
+                SSS_GAP + i) and N_ID1 was lost near half
+                a turn.
+IM-02  minor    After ABORT a lane finished its pass, so a Lanes take abort.                             none that fails without the fix:   open
+                late stream could reach the SSS unit and                                                 capture_rules aborts in each stage
+                write bank 0 during the next search.                                                     but passed before the fix too
 ====== ======== ========================================== ============================================= ================================== ==========
