@@ -1,0 +1,22 @@
+.. ============================================================================
+.. runs.rst  -  table of the flow runs
+.. ============================================================================
+
+=================
+GADFLY-SSE runs
+=================
+
+1. Runs
+=======
+
+Each run that decided something is listed in the following table. Slack is at
+the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.4 ns setup uncertainty,
+hold at the fast corner. A dash marks a figure that the run did not reach.
+Every run is at LAGS = 4.
+
+===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
+Run   Commit     Stage reached    WNS (ns)   TNS (ns)   Hold (ns) Overflow   DRC   Cells (um2)  Record
+===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
+R01   e107a7c    synthesis        -          -          -         -          -     747,254      r01_synthesis_script
+R02   70de23b    global placement -4.733     -591.1     -         -          -     663,768      r02_first_placement
+===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

@@ -4,33 +4,77 @@
 modem: one flat sky130hd block at 75 MHz with eight SRAM macros. It captures
 the PSS and SSS windows of 12 bursts, searches 8 trajectories, 16 lags, 3 PSS
 roots and 4 residual-rate hypotheses for coherent PSS sums, keeps the best
-four candidates and finds the cell group of each with an SSS correlation.
-Firmware drives it over a 32-bit AHB-Lite slave. The behaviour is specified in
-`doc/spec.rst` and `doc/interface.rst`.
+four candidates and finds the cell group (N_ID1) of each with an SSS
+correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
+is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
+in `doc/verification.rst`.
+
+![floorplan](runs/floorplan.png)
 
 ## Status
 
-The RTL, the reference model and the testbench are being brought up. No
-figure has been measured yet, and nothing is signed off.
+Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
+testbench run bit for bit against the reference model. The flow runs through
+placement, where setup timing is not yet within the 5% bound. Clock tree,
+routing, GDS and the full sign-off have not been run. The figures below come
+from commit a7bbbea (synthesis and RTL) and 70de23b (bench, coverage and
+mutants), each in the run named.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | not yet run | |
-| PSS search time | at most 16,000 cycles | not yet run | |
-| Cells | about 36,000 | not yet run | |
-| Outline | rectangle 1.5:1, 44% starting utilization | not yet run | |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | not met at placement yet (R02: WNS -4.73 ns) | R02 |
+| PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, 70de23b |
+| Cells | about 36,000 (ceiling 72,000) | 70,707 | R03 synthesis, a7bbbea |
+| Outline | rectangle 1.5:1, 44% starting utilization | 2,373 x 1,591 um die, 1.499:1, 43.95% | R03 floorplan |
+| Coverage | 90% lines and branches | 99.4% and 99.1% | function run, 70de23b |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function run, 70de23b |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns | not yet run | |
 | IR drop | at most 3% per rail | not yet run | |
 
+## Size
+
+`LAGS` is 4, the smallest setting that meets the 16,000-cycle figure (LAGS = 3
+needs 144 rounds, about 21,100 cycles), and so the one nearest the planned
+36,000 cells. The synthesized cells per unit (R03, ORFS synthesis with ABC's
+speed script) are given against the plan below. Most units are larger than
+planned because of their multipliers with two register stages each.
+
+| Unit | Plan | Synthesis |
+|---|---|---|
+| u_ahb | 600 | 242 |
+| u_bridge | 300 | 92 |
+| u_regs | 2,400 | 2,868 |
+| u_capture | 700 | 577 |
+| u_seq | 2,500 | 2,840 |
+| u_lane0..3 | 4 x 4,200 | 4 x 7,700 |
+| u_comb | 6,500 | 12,368 |
+| u_sort | 2,400 | 11,465 |
+| u_sss | 3,800 | 8,504 |
+| wrappers and synchronizers | 300 | 860 |
+| total | 36,300 | 70,707 |
+
+## Open
+
+- Placed setup timing is not yet within 5% of the period (R02 gave -4.73 ns
+  in the peak sorter's sum of squares, fixed in a7bbbea and not yet re-placed).
+- Clock tree, routing, GDS, the full `signoff run`, the scan shift
+  simulation, the four-state simulation and `make signoff` are not written or
+  run yet.
+- Three mutant survivors have no answering test yet (doc/verification.rst).
+- The size is about twice the planned 36,000 cells (see above).
+
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. It runs the model tests,
+`signoff run --only lock,design,bench,coverage,mutants`, the RTL simulation at
+LAGS = 5, the flow through global placement, `signoff run --early` on the
+placed database and the floorplan check.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), OpenROAD
 with OpenROAD-flow-scripts, Yosys with read_slang, Verilator 5, Icarus
-Verilog, KLayout, Magic, Netgen and Python 3 with pytest, and the sky130A kit
-(sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`.
+Verilog, KLayout, Magic, Netgen and Python 3 with pytest and NumPy, and the
+sky130A kit (sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`.
