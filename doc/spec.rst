@@ -395,37 +395,8 @@ its address and root r:
 7. Registers
 ============
 
-7.1 Register map
-----------------
-
-The registers are word-sized and word-aligned at ``haddr[11:0]``. They are
-given in the following table. Unlisted addresses read 0 and ignore writes.
-
-========== ============= ====== ======================================================
-Offset     Name          Access Fields
-========== ============= ====== ======================================================
-0x000      ID            RO     [31:16] 0x55B5, [15:8] 0x01, [7:0] LAGS
-0x004      CTRL          RW     [0] CAPTURE (W1), [1] SEARCH (W1), [2] AUTO, [3] ABORT (W1)
-0x008      STATUS        RO/W1C [0] CAP_BUSY, [1] SEARCH_BUSY, [2] SSS_BUSY,
-                                [3] CAND_READY (W1C), [4] DONE (W1C), [5] ERROR (W1C),
-                                [6] reserved, [7] STROBE_LOST (W1C), [11:8] BURSTS
-0x00C      IRQ_EN        RW     [3] CAND_READY, [4] DONE, [5] ERROR (fabric domain)
-0x010      CAPCFG        RW     [9:0] PSS_DELAY, [25:16] SSS_GAP
-0x014      RATE_STEP     RW     [7:0] RATE_STEP
-0x018      PSS_CYCLES    RO     [19:0] cycles from search start to CAND_READY
-0x040+4b   TIMESTAMP b   RO     [19:0] T_b, b = 0 to 11
-0x100+16t  TRAJ t DELAY  RW     [4:0] DELAY0, [15:8] DRIFT
-0x104+16t  TRAJ t FREQ   RW     [23:0] F0
-0x108+16t  TRAJ t RATE   RW     [15:0] R
-0x200+16c  CAND c INFO   RO     [8:0] address, [13:12] root, [24:16] N_ID1, [31] SSS_VALID
-0x204+16c  CAND c MAG    RO     [31:0] magnitude
-0x208+16c  CAND c PSS    RO     [15:0] P_I, [31:16] P_Q
-0x20C+16c  CAND c SSS    RO     [31:0] SSS correlation, sign-extended from 25 bits
-========== ============= ====== ======================================================
-
-W1 bits start a command when written with 1 and read 0. W1C bits are cleared
-by writing 1. A flag that is set and cleared in the same cycle stays set.
-Fields not listed read 0. Every register resets to 0 except ID.
+The registers, their fields and the outcome of requests that meet on them are
+given in the interface specification, section 4.
 
 8. Unit interfaces
 ==================
