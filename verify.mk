@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/ssb_search.toml
 .PHONY: ci function model-test lags5
 
 # Bench, coverage and mutants on the RTL, as sign-off judges them
-function:
+function: $(ADDITIONAL_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model-test:

@@ -106,9 +106,11 @@ edge after ``rst_n`` rises (the third if the first stage resolves late).
 
 ``hresetn`` resets the fabric domain directly. It is released synchronously to
 ``hclk`` by the system, as AHB-Lite requires, and is timed as an AHB-Lite
-input. The engine side of the register bridge sees it through a second
-``reset_sync``, so that any ``hresetn`` pulse, however short, also clears the
-engine side of the handshake.
+input. It must be low at one ``hclk`` rising edge at least. The engine side of
+the register bridge sees it through a register on ``hclk`` and a second
+``reset_sync`` on ``clk``, so that every such pulse also clears the engine
+side of the handshake, and the port has no path into the ``clk`` domain. In
+test mode the engine side of the bridge takes ``rst_n`` instead.
 
 3.3 Reset of one domain alone
 -----------------------------

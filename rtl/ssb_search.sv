@@ -47,9 +47,21 @@ module ssb_search #(
     .rst_n_sync (engine_rst_n)
   );
 
+  // The engine side sees hresetn through a register on hclk, so that the
+  // port, which has the AHB-Lite input budget, has no path into clk. In test
+  // mode the bridge's engine side takes rst_n instead, which scan controls.
+  logic hresetn_sampled;
+  logic bridge_reset_n;
+
+  always_ff @(posedge hclk) begin
+    hresetn_sampled <= hresetn;
+  end
+
+  assign bridge_reset_n = test_mode ? rst_n : hresetn_sampled;
+
   reset_sync u_hrst_sync (
     .clk        (clk),
-    .rst_n      (hresetn),
+    .rst_n      (bridge_reset_n),
     .test_mode  (test_mode),
     .rst_n_sync (fabric_rst_sync_n)
   );

@@ -1119,7 +1119,7 @@ module ssb_search_tb;
 
         // Long pulse cutting a write to a trajectory, which no search uses yet
         wait (strobes_seen >= 5);
-        fabric_reset_open_access(1'b1, 2, 25, ADDR_TRAJ + 12'h078, MASK_TRAJ_DELAY, ADDR_TRAJ + 12'h068, MASK_TRAJ_RATE);
+        fabric_reset_open_access(1'b1, 2, 25, ADDR_TRAJ + 12'h078, MASK_TRAJ_RATE, ADDR_TRAJ + 12'h068, MASK_TRAJ_RATE);
         reg_write(ADDR_TRAJ + 12'h078, case_written(ADDR_TRAJ + 12'h078));
         reg_write(ADDR_IRQ_EN, IRQ_ALL);
       end

@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile  -  build and check targets of the SSB search engine
+# ============================================================================
+
+include flow/config.mk
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -e -c
+MAKEFLAGS   += --no-builtin-rules
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+RESULTS := $(FLOW_DIR)/results
+LOGS    := $(FLOW_DIR)/logs
+STAMPS  := $(FLOW_DIR)/stamps
+
+OPENROAD   := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+PYTHON_EXE ?= python3
+
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
+        RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) \
+        REPORTS_DIR=$(FLOW_DIR)/reports OBJECTS_DIR=$(FLOW_DIR)/objects
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's source files and settings, and is
+# rewritten only when that hash changes. Stages depend on stamps, not on the
+# sources' dates, because a fresh checkout dates every file anew.
+stamp = $(shell mkdir -p $(STAMPS) && \
+          sum=$$({ cat $(2) /dev/null; echo '$(3)'; } | sha256sum | cut -c1-32) && \
+          { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo $$sum > $(STAMPS)/$(1); } && \
+          echo $(STAMPS)/$(1))
+
+SYNTH_SETTINGS := $(DESIGN_NAME) $(PLATFORM) $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) \
+                  $(ABC_AREA) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(ADDITIONAL_LIBS)
+
+STAGE_SOURCES := flow/config.mk flow/load.tcl $(FLOW_SDC)
+
+VIEWS_STAMP     := $(call stamp,views,flow/macro_views.py)
+SYNTH_STAMP     := $(call stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILE),$(SYNTH_SETTINGS))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(STAGE_SOURCES) flow/floorplan.tcl)
+MACROS_STAMP    := $(call stamp,macros,$(STAGE_SOURCES) flow/macro_place.tcl)
+PINS_STAMP      := $(call stamp,pins,$(STAGE_SOURCES) flow/io_place.tcl)
+GRID_STAMP      := $(call stamp,grid,$(STAGE_SOURCES) flow/power_grid.tcl)
+GLOBAL_STAMP    := $(call stamp,global,$(STAGE_SOURCES) flow/global_place.tcl)
+DETAIL_STAMP    := $(call stamp,detail,$(STAGE_SOURCES) flow/detail_place.tcl)
+REPORT_STAMP    := $(call stamp,report,$(STAGE_SOURCES) flow/report_placed.tcl flow/layout_image.py)
+PICTURE_STAMP   := $(call stamp,picture,flow/floorplan_def.tcl flow/layout_image.py)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-flow early check-floorplan
+
+synth: $(RESULTS)/1_synth.v
+
+floorplan: $(RESULTS)/2_4_grid.odb signoff/ssb_search.sources.toml $(FLOW_DIR)/reports/floorplan.png
+
+place: $(RESULTS)/3_5_place_dp.odb $(FLOW_DIR)/reports/placed.txt signoff/ssb_search.sources.toml \
+       $(FLOW_DIR)/reports/floorplan.png
+
+# CI runs synthesis through global placement. The stages themselves fail on
+# an unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply.
+ci-flow: $(RESULTS)/3_3_place_gp.odb signoff/ssb_search.sources.toml
+
+EARLY_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+early: $(EARLY_ODB)
+	signoff run signoff/ssb_search.toml --early $(EARLY_ODB) --out build/signoff/early
+
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------------
+
+$(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) &: $(VIEWS_STAMP)
+	python3 flow/macro_views.py $(VIEW_DIR)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(RESULTS)/1_synth.v: $(SYNTH_STAMP) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_STAMP) $(RESULTS)/1_synth.v
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(RESULTS)/2_2_macros.odb: $(MACROS_STAMP) $(RESULTS)/2_1_floorplan.odb
+	$(OPENROAD) flow/macro_place.tcl 2>&1 | tee $(LOGS)/2_2_macros.log
+
+$(RESULTS)/2_3_pins.odb: $(PINS_STAMP) $(RESULTS)/2_2_macros.odb
+	$(OPENROAD) flow/io_place.tcl 2>&1 | tee $(LOGS)/2_3_pins.log
+
+$(RESULTS)/2_4_grid.odb: $(GRID_STAMP) $(RESULTS)/2_3_pins.odb
+	$(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(LOGS)/2_4_grid.log
+
+$(FLOW_DIR)/reports/floorplan.png: $(PICTURE_STAMP) $(RESULTS)/2_4_grid.odb
+	$(OPENROAD) flow/floorplan_def.tcl > $(LOGS)/floorplan_def.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/2_4_grid.def $@ $(IMAGE_LEFS)
+
+# Sign-off feeds the grid where the flow put the strap ends
+signoff/ssb_search.sources.toml: $(RESULTS)/2_4_grid.odb
+	cmp -s $(FLOW_DIR)/reports/2_4_sources.toml $@ || cp $(FLOW_DIR)/reports/2_4_sources.toml $@
+
+$(RESULTS)/3_3_place_gp.odb: $(GLOBAL_STAMP) $(RESULTS)/2_4_grid.odb
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_3_place_gp.log
+
+$(RESULTS)/3_5_place_dp.odb: $(DETAIL_STAMP) $(RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_5_place_dp.log
+
+$(FLOW_DIR)/reports/placed.txt: $(REPORT_STAMP) $(RESULTS)/3_5_place_dp.odb
+	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/report_placed.log
+	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_5_place_dp.def $(FLOW_DIR)/reports/placed.png $(IMAGE_LEFS)
+
+include verify.mk

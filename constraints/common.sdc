@@ -1,0 +1,67 @@
+# ============================================================================
+# common.sdc  -  crossings, asynchronous inputs and SRAM pins
+# ============================================================================
+
+# Every bound here is the limit for a crossing or an asynchronous input. Each
+# one comes with a false hold path, because the receiving side never samples
+# the signal in the cycle in which it changes.
+set crossing_bound 10.0
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous to both clocks. It reaches the engine synchronizer,
+# and every engine register when test_mode bypasses that synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is an AHB-Lite input. The engine side of the bridge sees it only
+# through a register on hclk, which clears the bridge's reset synchronizer on
+# clk, or the bridge's engine registers directly when test_mode bypasses it.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins hresetn_sampled*/CLK]
+set_false_path -hold -from [get_pins hresetn_sampled*/CLK]
+
+# ----------------------------------------------------------------------------
+# Register bridge, hclk to clk
+# ----------------------------------------------------------------------------
+
+# Request into its synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_request_sync/stage1*/D]
+set_false_path -hold -to [get_pins u_bridge/u_request_sync/stage1*/D]
+
+# Direction, address and write data are held while the request is open.
+# Synthesis names these registers after the ports that they drive.
+set held_request [get_pins {u_bridge/reg_write*/CLK u_bridge/reg_addr*/CLK u_bridge/reg_wdata*/CLK}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request
+set_false_path -hold -from $held_request
+
+# ----------------------------------------------------------------------------
+# Register bridge, clk to hclk
+# ----------------------------------------------------------------------------
+
+# Acknowledge and engine_ready into their synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_fabric_sync/stage1*/D]
+set_false_path -hold -to [get_pins u_bridge/u_fabric_sync/stage1*/D]
+
+# engine_alive into its synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_alive_sync/stage1*/D]
+set_false_path -hold -to [get_pins u_bridge/u_alive_sync/stage1*/D]
+
+# Status flags into their synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_flag_sync/stage1*/D]
+set_false_path -hold -to [get_pins u_bridge/u_flag_sync/stage1*/D]
+
+# Read data is held while the acknowledge is high
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_bridge/bus_rdata*/CLK]
+set_false_path -hold -from [get_pins u_bridge/bus_rdata*/CLK]
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# The SRAM views limit address and mask slew to 0.04 ns, the end of their
+# tables, which no cell meets. The whole design is held to the 0.5 ns that
+# the same views give their other inputs, and the flow reads the views
+# without the pin limit.
+set_max_transition 0.5 [current_design]
