@@ -9,25 +9,26 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![floorplan](runs/floorplan.png)
+![placed layout, run R04](runs/placed.png)
 
 ## Status
 
 Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
 testbench run bit for bit against the reference model. The flow runs through
-placement, where setup timing is not yet within the 5% bound. Clock tree,
-routing, GDS and the full sign-off have not been run. The figures below come
-from commit a7bbbea (synthesis and RTL) and 70de23b (bench, coverage and
-mutants), each in the run named.
+detailed placement. Its last placement (R04, commit a7bbbea) failed the 5%
+setup bound only on `hresetn`'s crossing, which commit 195a898 removes in RTL;
+that netlist has not been placed in a recorded run yet. Clock tree, routing,
+GDS and the full sign-off have not been run. Each figure below names the run
+and commit that made it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | not met at placement yet (R02: WNS -4.73 ns) | R02 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -2.27 ns on hresetn alone, -0.48 ns on logic | R04, a7bbbea |
 | PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, 70de23b |
 | Cells | about 36,000 (ceiling 72,000) | 70,707 | R03 synthesis, a7bbbea |
-| Outline | rectangle 1.5:1, 44% starting utilization | 2,373 x 1,591 um die, 1.499:1, 43.95% | R03 floorplan |
+| Outline | rectangle 1.5:1, 44% starting utilization | core 2,354.7 x 1,569.4 um, 1.500:1, 44.01% | R04, a7bbbea |
 | Coverage | 90% lines and branches | 99.4% and 99.1% | function run, 70de23b |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function run, 70de23b |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns | not yet run | |
@@ -57,13 +58,18 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Placed setup timing is not yet within 5% of the period (R02 gave -4.73 ns
-  in the peak sorter's sum of squares, fixed in a7bbbea and not yet re-placed).
-- Clock tree, routing, GDS, the full `signoff run`, the scan shift
-  simulation, the four-state simulation and `make signoff` are not written or
-  run yet.
-- Three mutant survivors have no answering test yet (doc/verification.rst).
+- Placed timing of the netlist with the `hresetn` fix (195a898) is not yet
+  recorded; R04's worst logic path was -0.48 ns, within the 5% bound.
+- The band is at 76% density after placement and has global-route overflow
+  beside the FFT store (R04), above the plan's 65% (DR-06).
+- Clock tree, routing, GDS, the full `signoff run`, scan stitching and its
+  shift simulation, the four-state simulation and `make signoff` are not
+  written or run yet.
+- Three mutant survivors in the sequencer have no answering test yet
+  (doc/verification.rst).
 - The size is about twice the planned 36,000 cells (see above).
+- CI takes about 75 minutes, against an aim of 20: global placement alone
+  takes about 45.
 
 ## Use
 
