@@ -504,3 +504,89 @@ synchronizers resolve. The ERROR bound holds when ``rst_n`` has been low for
 at least two ``hclk`` periods. After a shorter pulse the fabric side may not
 see the reset at all, and the transfer is then held in wait states and
 served. Firmware must retry an ERROR.
+
+10. Floorplan and clocking
+==========================
+
+10.1 Outline
+------------
+
+The outline is a rectangle of 1.5:1. The core is sized so that the
+synthesized standard-cell area fills 44% of the core less the macro area.
+With the 665,984 um2 of cells of the synthesized netlist and 2,182,482 um2 of
+SRAM, the core is 665,984 / 0.44 + 2,182,482 = 3,695,623 um2, that is
+2,354.7 x 1,569.4 um. The die adds about 10 um on each side for pins.
+
+10.2 Arrangement
+----------------
+
+The floorplan follows the data flow from west to east. The macros are placed
+as given in the following table (lower-left corner in um).
+
+============ ============ ========= =========== ======================================
+Instance     Orientation  x         y           Place
+============ ============ ========= =========== ======================================
+u_buf0       MY           9.66      1,157.46    north edge, west
+u_buf1       R0           713.00    1,157.46    north edge, beside u_buf0 (20 um channel)
+u_buf2       R180         9.66      12.06       south edge, west
+u_buf3       MX           713.00    12.06       south edge, beside u_buf2 (20 um channel)
+u_fftmem     R0           814.66    596.90      band, between lanes 1 and 3
+u_met0       R0           1,650.94  1,129.86    metric column, north
+u_met1       MX           1,650.94  591.66      metric column, middle
+u_met2       R0           1,650.94  46.56       metric column, south
+============ ============ ========= =========== ======================================
+
+The band between the buffer rows is 729 um high and holds the lanes, the
+sequencer, the capture writer, the registers, the peak sorter, the SSS unit
+and the combiner. The trunk channel and the AHB-Lite mouth between the
+buffer banks and the metric column are 255 um wide. The metric column keeps
+channels of 34 um (north), 122 um (gap 1), 129 um (gap 2), 36 um (south) and
+30 um (east). Each SRAM has a halo of 10 um beside it and 5.44 um above and
+below. About 1,000 um2 of rows are held beside each combiner engine's loop
+registers for the ECOs.
+
+The pins lie as follows: front end and test on the west edge, the AHB-Lite
+interface with ``irq``, ``hclk`` and ``hresetn`` on the south edge inside the
+AHB-Lite mouth, and ``clk`` and ``rst_n`` on the north edge within 50 um of
+the north-east corner. The power grid has met1 followpins, met4 vertical and
+met5 horizontal straps, with met4 to met5 connections over the macros, and is
+fed at the strap ends on all four edges.
+
+10.3 Clocking
+-------------
+
+``clk`` enters at the north-east corner and is planned as a met5 trunk down
+the trunk channel to a root at the west mouth of gap 1, with the tree below
+that root. The tree must keep insertion delay within 3.5 ns and skew within
+0.7 ns at the slow corner, counting the SRAM clock pins. ``hclk`` drives a
+small tree in the south-east. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
+cells behind ``clock_gate``, with ``test_mode`` on SCE.
+
+11. Timing budget
+=================
+
+At the slow corner (ss, 1.60 V, 100 C) the usable engine cycle is 13.333 ns
+less 0.4 ns of uncertainty, 12.93 ns, less 5% derate on the path. A full
+adder or a 4-input mux takes about 1.2 ns there, so an unbroken carry chain
+of more than about eight bits needs a parallel-prefix adder or a register
+stage. Every multiplier has two register stages, and every path that crosses
+the band has a register at each end.
+
+The port budgets leave the following time inside the block, as given in the
+following table.
+
+=================================== ========== =========== ================
+Interface                           Budget     Clock       Inside the block
+=================================== ========== =========== ================
+Front end inputs                    5.3 ns     clk         7.6 ns
+AHB-Lite inputs, hresetn            10 ns      hclk        9.6 ns
+AHB-Lite outputs, irq               9 ns       hclk        10.6 ns
+Crossings, rst_n                    10 ns max  none        10 ns
+=================================== ========== =========== ================
+
+The SRAMs have only a typical timing view, so their delays carry a 10%
+derate and the SRAM read paths are estimates. ``hresetn`` reaches the
+``clk`` domain only through a register on ``hclk``, because its AHB-Lite
+input budget would use up the whole 10 ns crossing bound. The combiner's
+loop stage keeps at least 1.5 ns of setup slack for the rounding of the
+first ECO.
