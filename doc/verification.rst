@@ -75,8 +75,9 @@ same case fails on the ID register's LAGS field, as it should.
 
 Eight mutants survived that run. Each is listed in the following table with
 what was done about it. A survivor that changes no value the ports can show
-is said to be unobservable. None of them was answered by a change of the
-design.
+is said to be unobservable. Seven were judged so by reading the RTL, which is
+not a proof, and one was answered by a better test. None of them was
+answered by a change of the design.
 
 ======== ====================================================== ==========================================
 Mutant   Change                                                 Outcome
@@ -87,10 +88,17 @@ Mutant   Change                                                 Outcome
                                                                 whose data no unit takes
 12       FFT store output register loading every cycle          unobservable: the SSS unit takes the data
                                                                 only for its own reads
-22       sequencer multiplier step 0 decode inverted for        open: the rate loaded is the same on both
-         par_rate                                               steps within a job, no test found yet
-91       sequencer step counter bit 2 stuck at 0 on start       open, no test found yet
-92       par_addr loaded outside the calculation state          open, no test found yet
+22       sequencer multiplier step 0 decode inverted for        judged unobservable from the RTL, not
+         par_rate                                               proved: R and F0 then load at step 1, from
+                                                                the same trajectory read, well before
+                                                                step 10 uses them
+91       sequencer step counter bit 2 cleared on search start   judged unobservable from the RTL, not
+                                                                proved: the setup state clears the whole
+                                                                counter one cycle later
+92       par_addr loaded outside the calculation state          judged unobservable from the RTL, not
+                                                                proved: the step counter rests at 0
+                                                                outside a calculation, never at step 3,
+                                                                and a lane takes par_addr only on par_load
 94       accumulators also cleared at an SSS pass start         unobservable: every PSS pass clears them
 95       one trajectory rate bit loaded on another trajectory's answered: the registers run now reads every
          write                                                  trajectory field back after each later

@@ -65,8 +65,8 @@ planned because of their multipliers with two register stages each.
 - Clock tree, routing, GDS, the full `signoff run`, scan stitching and its
   shift simulation, the four-state simulation and `make signoff` are not
   written or run yet.
-- Three mutant survivors in the sequencer have no answering test yet
-  (doc/verification.rst).
+- Seven mutant survivors are judged unobservable from the RTL, which is not
+  a proof (doc/verification.rst).
 - The size is about twice the planned 36,000 cells (see above).
 - CI takes about 75 minutes, against an aim of 20: global placement alone
   takes about 45.
