@@ -41,7 +41,11 @@ scan_out        out   16     both    scan chain outputs
 =============== ===== ====== ======= ==============================================
 
 Chains 0 to 14 of ``scan_in`` and ``scan_out`` shift on ``clk`` and chain 15
-on ``hclk``. In functional mode ``scan_out`` carries no information.
+on ``hclk``. In functional mode ``scan_out`` carries no information. With
+``test_mode`` high and ``scan_en`` low the engine and the registers work as
+in functional mode, except that ``rst_n`` and ``hresetn`` act without their
+synchronizers and the engine side of the register bridge is reset by
+``rst_n``.
 
 2. Front end
 ============

@@ -40,7 +40,8 @@ fabric_reset     hresetn alone, the same cases, irq low in reset
 reset_phases     refusal window after rst_n swept over both clock phases,
                  one-hclk hresetn pulses at swept delays (SR-01, SR-02)
 ahb              ERROR responses, IDLE and BUSY, wait states, back-to-back
-                 transfers, hready low, unlisted addresses, IRQ_EN
+                 transfers, hready low, unlisted addresses, IRQ_EN, register
+                 accesses with test_mode high
 capture_rules    strobe in a window, 13th strobe, valid gaps, CAPTURE during
                  the search and the SSS stage (SR-03), ABORT
 registers        reset values, every RW field, W1 and W1C bits, read-only

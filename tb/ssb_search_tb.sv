@@ -1385,6 +1385,22 @@ module ssb_search_tb;
     status_check(32'h0, "after ABORT", ST_BUSY | ST_FLAGS);
     if (irq !== 1'b0)
       fail("irq high at the end");
+
+    // With test_mode high and scan_en low the registers work as in function,
+    // with both resets taken straight from the ports
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    clk_wait(8);
+    reg_write(ADDR_CAPCFG, 32'h0155_02AA);
+    reg_check(ADDR_CAPCFG, 32'h0155_02AA & MASK_CAPCFG);
+    reg_write(ADDR_IRQ_EN, 32'h0000_0008);
+    reg_check(ADDR_IRQ_EN, 32'h0000_0008);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+    clk_wait(8);
+    reg_check(ADDR_CAPCFG, 32'h0155_02AA & MASK_CAPCFG);
   endtask
 
   // ==========================================================================
