@@ -52,18 +52,18 @@ registers        reset values, every RW field, W1 and W1C bits, read-only
 ==========
 
 The figures below come from ``signoff run --only
-lock,design,bench,coverage,mutants`` on commit 70de23b.
+lock,design,bench,coverage,mutants`` in the CI run of commit f4dc196.
 
 ==================================== ============ ==============
 Figure                               Bar          Result
 ==================================== ============ ==============
 Bench runs passing                   all          10 of 10
 RTL lines covered                    90 %         99.4 %
-RTL branches covered                 90 %         99.1 %
+RTL branches covered                 90 %         99.3 %
 Mutants caught, all modules          26 of 30     26 of 30
-Mutants caught, control logic        14 of 20     16 of 20
+Mutants caught, control logic        14 of 20     17 of 20
 FIGURE pss_cycles (workload)         16,000       14,235
-Simulation time, all runs            40 s         16.3 s
+Simulation time, all runs            40 s         17.4 s
 ==================================== ============ ==============
 
 The LAGS = 5 case runs on an RTL copy at LAGS = 5 (``make lags5``), because
@@ -74,35 +74,31 @@ same case fails on the ID register's LAGS field, as it should.
 4. Surviving mutants
 ====================
 
-Eight mutants survived that run. Each is listed in the following table with
-what was done about it. A survivor that changes no value the ports can show
-is said to be unobservable. Seven were judged so by reading the RTL, which is
-not a proof, and one was answered by a better test. None of them was
-answered by a change of the design.
+Seven mutants survive in that run. Each is listed in the following table
+with the reason. A survivor that changes no value the ports can show is said
+to be unobservable. All seven were judged so by reading the RTL, which is not
+a proof. Two earlier survivors were answered by better tests: a trajectory
+rate bit loading on another trajectory's write (the registers run now reads
+every trajectory field back after each later write) and the bridge's test-mode
+reset input stuck at 0 (the ahb run now accesses the registers with
+``test_mode`` high). Each of those tests was seen to fail on a hand-made copy
+of its mutant. None of the survivors was answered by a change of the design.
 
 ======== ====================================================== ==========================================
-Mutant   Change                                                 Outcome
+Mutant   Change                                                 Reason
 ======== ====================================================== ==========================================
-5        capture buffer write address without reset             unobservable: no write is enabled before
-                                                                the address is loaded
-6        buffer bank chip select stuck active                   unobservable at the ports: extra reads
-                                                                whose data no unit takes
-12       FFT store output register loading every cycle          unobservable: the SSS unit takes the data
-                                                                only for its own reads
-22       sequencer multiplier step 0 decode inverted for        judged unobservable from the RTL, not
-         par_rate                                               proved: R and F0 then load at step 1, from
-                                                                the same trajectory read, well before
-                                                                step 10 uses them
-91       sequencer step counter bit 2 cleared on search start   judged unobservable from the RTL, not
-                                                                proved: the setup state clears the whole
-                                                                counter one cycle later
-92       par_addr loaded outside the calculation state          judged unobservable from the RTL, not
-                                                                proved: the step counter rests at 0
-                                                                outside a calculation, never at step 3,
-                                                                and a lane takes par_addr only on par_load
-94       accumulators also cleared at an SSS pass start         unobservable: every PSS pass clears them
-95       one trajectory rate bit loaded on another trajectory's answered: the registers run now reads every
-         write                                                  trajectory field back after each later
-                                                                write, and fails on a hand-made copy of
-                                                                this mutant
+5        capture buffer write address without reset             no write is enabled before the address
+                                                                is loaded
+6        buffer bank chip select stuck active                   extra reads whose data no unit takes
+13       FFT store output register loading every cycle          the SSS unit takes the data only for
+                                                                its own reads
+22       sequencer multiplier step 0 decode inverted for        R and F0 then load at step 1, from the
+         par_rate                                               same trajectory read, well before step 10
+                                                                uses them
+91       sequencer step counter bit 2 cleared on search start   the setup state clears the whole counter
+                                                                one cycle later
+92       par_addr loaded outside the calculation state          the step counter rests at 0 outside a
+                                                                calculation, never at step 3, and a lane
+                                                                takes par_addr only on par_load
+94       accumulators also cleared at an SSS pass start         every PSS pass clears them again
 ======== ====================================================== ==========================================
