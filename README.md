@@ -26,11 +26,11 @@ and commit that made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -2.27 ns on hresetn alone, -0.48 ns on logic | R04, a7bbbea |
-| PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, 70de23b |
+| PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, CI run of f4dc196 |
 | Cells | about 36,000 (ceiling 72,000) | 70,707 | R03 synthesis, a7bbbea |
 | Outline | rectangle 1.5:1, 44% starting utilization | core 2,354.7 x 1,569.4 um, 1.500:1, 44.01% | R04, a7bbbea |
-| Coverage | 90% lines and branches | 99.4% and 99.1% | function run, 70de23b |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | function run, 70de23b |
+| Coverage | 90% lines and branches | 99.4% and 99.3% | CI run of f4dc196 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run of f4dc196 |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns | not yet run | |
 | IR drop | at most 3% per rail | not yet run | |
 
