@@ -39,11 +39,12 @@ module peak_sorter (
   logic [1:0] store_slot;
   logic       sample_valid;
   logic       square_valid;
+  logic       rows_valid;
   logic       half_valid;
   logic       magnitude_valid;
   logic       pipeline_busy;
 
-  assign pipeline_busy = (|read_tag) || sample_valid || square_valid || half_valid || magnitude_valid;
+  assign pipeline_busy = (|read_tag) || sample_valid || rows_valid || square_valid || half_valid || magnitude_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,15 +116,16 @@ module peak_sorter (
   // Squared magnitudes
   // ==========================================================================
 
-  // Each square is one adder tree of unsigned rows, with every cross product
-  // taken once at double weight. A negative x is squared as c^2 + 2c + 1
-  // with c = ~x, so no negation is needed.
-  function automatic logic [30:0] square(input logic [15:0] value);
+  // A square is a sum of unsigned rows, with every cross product taken once
+  // at double weight. A negative x is squared as c^2 + 2c + 1 with c = ~x, so
+  // no negation is needed. The rows are summed in two halves, each into its
+  // own register, so that neither adder tree is too deep for the slow corner.
+  function automatic logic [30:0] square_rows(input logic [15:0] value, input int first, input int last);
     logic [14:0] folded;
     logic [30:0] total;
     folded = value[14:0] ^ {15{value[15]}};
-    total  = value[15] ? {15'd0, folded, 1'b1} : 31'd0;
-    for (int row = 0; row < 15; row++) begin
+    total  = (first == 0 && value[15]) ? {15'd0, folded, 1'b1} : 31'd0;
+    for (int row = first; row <= last; row++) begin
       total = total + ((31'({folded >> (row + 1), 2'b01}) & {31{folded[row]}}) << (2 * row));
     end
     return total;
@@ -131,6 +133,10 @@ module peak_sorter (
 
   logic        [15:0] sample_i  [3];
   logic        [15:0] sample_q  [3];
+  logic        [30:0] rows_low_i  [3];
+  logic        [30:0] rows_high_i [3];
+  logic        [30:0] rows_low_q  [3];
+  logic        [30:0] rows_high_q [3];
   logic        [30:0] square_i  [3];
   logic        [30:0] square_q  [3];
   logic        [16:0] low_sum   [3];
@@ -141,17 +147,20 @@ module peak_sorter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid    <= 1'b0;
+      rows_valid      <= 1'b0;
       square_valid    <= 1'b0;
       half_valid      <= 1'b0;
       magnitude_valid <= 1'b0;
     end else if (abort || sort_start) begin
       sample_valid    <= 1'b0;
+      rows_valid      <= 1'b0;
       square_valid    <= 1'b0;
       half_valid      <= 1'b0;
       magnitude_valid <= 1'b0;
     end else begin
       sample_valid    <= read_tag[2];
-      square_valid    <= sample_valid;
+      rows_valid      <= sample_valid;
+      square_valid    <= rows_valid;
       half_valid      <= square_valid;
       magnitude_valid <= half_valid;
     end
@@ -163,8 +172,12 @@ module peak_sorter (
         sample_i[root] <= met_rdata[root][15:0];
         sample_q[root] <= met_rdata[root][31:16];
       end
-      square_i[root]  <= square(sample_i[root]);
-      square_q[root]  <= square(sample_q[root]);
+      rows_low_i[root]  <= square_rows(sample_i[root], 0, 7);
+      rows_high_i[root] <= square_rows(sample_i[root], 8, 14);
+      rows_low_q[root]  <= square_rows(sample_q[root], 0, 7);
+      rows_high_q[root] <= square_rows(sample_q[root], 8, 14);
+      square_i[root]    <= rows_low_i[root] + rows_high_i[root];
+      square_q[root]    <= rows_low_q[root] + rows_high_q[root];
       // The sum of the squares takes two cycles, split at bit 16, so that
       // its carry chain stays well inside the period at the slow corner
       low_sum[root]   <= 17'(square_i[root][15:0]) + 17'(square_q[root][15:0]);
