@@ -15,20 +15,20 @@ in `doc/verification.rst`.
 
 Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
 testbench run bit for bit against the reference model. The flow runs through
-detailed placement. Its last placement (R04, commit a7bbbea) failed the 5%
-setup bound only on `hresetn`'s crossing, which commit 195a898 removes in RTL;
-that netlist has not been placed in a recorded run yet. Clock tree, routing,
-GDS and the full sign-off have not been run. Each figure below names the run
-and commit that made it.
+detailed placement. The last recorded placement (R05, commit f4dc196, from a
+clean clone through `.ci/run`) misses the 5% setup bound by 0.22 ns in the
+peak sorter's squares; commit 07f2a00 pipelines them and is not yet placed in
+a recorded run. Clock tree, routing, GDS and the full sign-off have not been
+run. Each figure below names the run and commit that made it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -2.27 ns on hresetn alone, -0.48 ns on logic | R04, a7bbbea |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -0.888 ns (bound before routing -0.67 ns) | R05, f4dc196 |
 | PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, CI run of f4dc196 |
-| Cells | about 36,000 (ceiling 72,000) | 70,707 | R03 synthesis, a7bbbea |
-| Outline | rectangle 1.5:1, 44% starting utilization | core 2,354.7 x 1,569.4 um, 1.500:1, 44.01% | R04, a7bbbea |
+| Cells | about 36,000 (ceiling 72,000) | 70,412 | R05 synthesis, f4dc196 |
+| Outline | rectangle 1.5:1, 44% starting utilization | core 2,352.9 x 1,569.4 um, 1.499:1, 43.94% | R05, f4dc196 |
 | Coverage | 90% lines and branches | 99.4% and 99.3% | CI run of f4dc196 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run of f4dc196 |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns | not yet run | |
@@ -58,18 +58,18 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Placed timing of the netlist with the `hresetn` fix (195a898) is not yet
-  recorded; R04's worst logic path was -0.48 ns, within the 5% bound.
+- Placed setup WNS is -0.888 ns (R05), 0.22 ns short of the 5% bound, in
+  u_sort's squares; the fix (07f2a00) is not yet placed in a recorded run.
 - The band is at 76% density after placement and has global-route overflow
-  beside the FFT store (R04), above the plan's 65% (DR-06).
+  beside the FFT store (R05), above the plan's 65% (DR-06).
 - Clock tree, routing, GDS, the full `signoff run`, scan stitching and its
   shift simulation, the four-state simulation and `make signoff` are not
   written or run yet.
 - Seven mutant survivors are judged unobservable from the RTL, which is not
   a proof (doc/verification.rst).
 - The size is about twice the planned 36,000 cells (see above).
-- CI takes about 75 minutes, against an aim of 20: global placement alone
-  takes about 45.
+- CI takes about 55 minutes (R05), against an aim of 20: global placement
+  alone takes about 45.
 
 ## Use
 
