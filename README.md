@@ -9,26 +9,25 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![placed layout, run R04](runs/placed.png)
+![placed layout, run R06](runs/placed.png)
 
 ## Status
 
 Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
 testbench run bit for bit against the reference model. The flow runs through
-detailed placement. The last recorded placement (R05, commit f4dc196, from a
-clean clone through `.ci/run`) misses the 5% setup bound by 0.22 ns in the
-peak sorter's squares; commit 07f2a00 pipelines them and is not yet placed in
-a recorded run. Clock tree, routing, GDS and the full sign-off have not been
-run. Each figure below names the run and commit that made it.
+detailed placement, where setup timing of commit 07f2a00 is within 5% of the
+period at the slow corner (R06: WNS -0.157 ns). Clock tree, routing, GDS and
+the full sign-off have not been run. Each figure below names the run and
+commit that made it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -0.888 ns (bound before routing -0.67 ns) | R05, f4dc196 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | placed WNS -0.157 ns, TNS -0.5 ns (bound before routing -0.67 ns) | R06, 07f2a00 |
 | PSS search time | at most 16,000 cycles | 14,235 cycles | bench workload, CI run of f4dc196 |
-| Cells | about 36,000 (ceiling 72,000) | 70,412 | R05 synthesis, f4dc196 |
-| Outline | rectangle 1.5:1, 44% starting utilization | core 2,352.9 x 1,569.4 um, 1.499:1, 43.94% | R05, f4dc196 |
+| Cells | about 36,000 (ceiling 72,000) | 70,113 | R06 synthesis, 07f2a00 |
+| Outline | rectangle 1.5:1, 44% starting utilization | core 2,356.1 x 1,569.4 um, 1.501:1, 44.08% | R06, 07f2a00 |
 | Coverage | 90% lines and branches | 99.4% and 99.3% | CI run of f4dc196 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | CI run of f4dc196 |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns | not yet run | |
@@ -58,10 +57,10 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Placed setup WNS is -0.888 ns (R05), 0.22 ns short of the 5% bound, in
-  u_sort's squares; the fix (07f2a00) is not yet placed in a recorded run.
-- The band is at 76% density after placement and has global-route overflow
-  beside the FFT store (R05), above the plan's 65% (DR-06).
+- Six endpoints in u_sss and u_sort still fail setup at placement (R06,
+  TNS -0.5 ns), for the repair after the clock tree.
+- The band is at 74% density after placement, above the plan's 65% (DR-06),
+  with global-route overflow north of the FFT store (R06).
 - Clock tree, routing, GDS, the full `signoff run`, scan stitching and its
   shift simulation, the four-state simulation and `make signoff` are not
   written or run yet.
