@@ -133,63 +133,63 @@ sources.VDD = [
   ["met5", 0.800, 935.680],
   ["met5", 0.800, 962.880],
   ["met5", 0.800, 990.080],
-  ["met5", 2373.260, 1017.280],
-  ["met5", 2373.260, 1044.480],
-  ["met5", 2373.260, 1071.680],
-  ["met5", 2373.260, 1098.880],
-  ["met5", 2373.260, 1126.080],
-  ["met5", 2373.260, 1153.280],
-  ["met5", 2373.260, 1180.480],
-  ["met5", 2373.260, 119.680],
-  ["met5", 2373.260, 1207.680],
-  ["met5", 2373.260, 1234.880],
-  ["met5", 2373.260, 1262.080],
-  ["met5", 2373.260, 1289.280],
-  ["met5", 2373.260, 1316.480],
-  ["met5", 2373.260, 1343.680],
-  ["met5", 2373.260, 1370.880],
-  ["met5", 2373.260, 1398.080],
-  ["met5", 2373.260, 1425.280],
-  ["met5", 2373.260, 1452.480],
-  ["met5", 2373.260, 146.880],
-  ["met5", 2373.260, 1479.680],
-  ["met5", 2373.260, 1506.880],
-  ["met5", 2373.260, 1534.080],
-  ["met5", 2373.260, 1561.280],
-  ["met5", 2373.260, 174.080],
-  ["met5", 2373.260, 201.280],
-  ["met5", 2373.260, 228.480],
-  ["met5", 2373.260, 255.680],
-  ["met5", 2373.260, 282.880],
-  ["met5", 2373.260, 310.080],
-  ["met5", 2373.260, 337.280],
-  ["met5", 2373.260, 364.480],
-  ["met5", 2373.260, 38.080],
-  ["met5", 2373.260, 391.680],
-  ["met5", 2373.260, 418.880],
-  ["met5", 2373.260, 446.080],
-  ["met5", 2373.260, 473.280],
-  ["met5", 2373.260, 500.480],
-  ["met5", 2373.260, 527.680],
-  ["met5", 2373.260, 554.880],
-  ["met5", 2373.260, 582.080],
-  ["met5", 2373.260, 609.280],
-  ["met5", 2373.260, 636.480],
-  ["met5", 2373.260, 65.280],
-  ["met5", 2373.260, 663.680],
-  ["met5", 2373.260, 690.880],
-  ["met5", 2373.260, 718.080],
-  ["met5", 2373.260, 745.280],
-  ["met5", 2373.260, 772.480],
-  ["met5", 2373.260, 799.680],
-  ["met5", 2373.260, 826.880],
-  ["met5", 2373.260, 854.080],
-  ["met5", 2373.260, 881.280],
-  ["met5", 2373.260, 908.480],
-  ["met5", 2373.260, 92.480],
-  ["met5", 2373.260, 935.680],
-  ["met5", 2373.260, 962.880],
-  ["met5", 2373.260, 990.080],
+  ["met5", 2374.640, 1017.280],
+  ["met5", 2374.640, 1044.480],
+  ["met5", 2374.640, 1071.680],
+  ["met5", 2374.640, 1098.880],
+  ["met5", 2374.640, 1126.080],
+  ["met5", 2374.640, 1153.280],
+  ["met5", 2374.640, 1180.480],
+  ["met5", 2374.640, 119.680],
+  ["met5", 2374.640, 1207.680],
+  ["met5", 2374.640, 1234.880],
+  ["met5", 2374.640, 1262.080],
+  ["met5", 2374.640, 1289.280],
+  ["met5", 2374.640, 1316.480],
+  ["met5", 2374.640, 1343.680],
+  ["met5", 2374.640, 1370.880],
+  ["met5", 2374.640, 1398.080],
+  ["met5", 2374.640, 1425.280],
+  ["met5", 2374.640, 1452.480],
+  ["met5", 2374.640, 146.880],
+  ["met5", 2374.640, 1479.680],
+  ["met5", 2374.640, 1506.880],
+  ["met5", 2374.640, 1534.080],
+  ["met5", 2374.640, 1561.280],
+  ["met5", 2374.640, 174.080],
+  ["met5", 2374.640, 201.280],
+  ["met5", 2374.640, 228.480],
+  ["met5", 2374.640, 255.680],
+  ["met5", 2374.640, 282.880],
+  ["met5", 2374.640, 310.080],
+  ["met5", 2374.640, 337.280],
+  ["met5", 2374.640, 364.480],
+  ["met5", 2374.640, 38.080],
+  ["met5", 2374.640, 391.680],
+  ["met5", 2374.640, 418.880],
+  ["met5", 2374.640, 446.080],
+  ["met5", 2374.640, 473.280],
+  ["met5", 2374.640, 500.480],
+  ["met5", 2374.640, 527.680],
+  ["met5", 2374.640, 554.880],
+  ["met5", 2374.640, 582.080],
+  ["met5", 2374.640, 609.280],
+  ["met5", 2374.640, 636.480],
+  ["met5", 2374.640, 65.280],
+  ["met5", 2374.640, 663.680],
+  ["met5", 2374.640, 690.880],
+  ["met5", 2374.640, 718.080],
+  ["met5", 2374.640, 745.280],
+  ["met5", 2374.640, 772.480],
+  ["met5", 2374.640, 799.680],
+  ["met5", 2374.640, 826.880],
+  ["met5", 2374.640, 854.080],
+  ["met5", 2374.640, 881.280],
+  ["met5", 2374.640, 908.480],
+  ["met5", 2374.640, 92.480],
+  ["met5", 2374.640, 935.680],
+  ["met5", 2374.640, 962.880],
+  ["met5", 2374.640, 990.080],
 ]
 sources.VSS = [
   ["met4", 1407.370, 0.800],
@@ -324,62 +324,62 @@ sources.VSS = [
   ["met5", 0.800, 922.080],
   ["met5", 0.800, 949.280],
   ["met5", 0.800, 976.480],
-  ["met5", 2373.260, 1003.680],
-  ["met5", 2373.260, 1030.880],
-  ["met5", 2373.260, 1058.080],
-  ["met5", 2373.260, 106.080],
-  ["met5", 2373.260, 1085.280],
-  ["met5", 2373.260, 1112.480],
-  ["met5", 2373.260, 1139.680],
-  ["met5", 2373.260, 1166.880],
-  ["met5", 2373.260, 1194.080],
-  ["met5", 2373.260, 1221.280],
-  ["met5", 2373.260, 1248.480],
-  ["met5", 2373.260, 1275.680],
-  ["met5", 2373.260, 1302.880],
-  ["met5", 2373.260, 133.280],
-  ["met5", 2373.260, 1330.080],
-  ["met5", 2373.260, 1357.280],
-  ["met5", 2373.260, 1384.480],
-  ["met5", 2373.260, 1411.680],
-  ["met5", 2373.260, 1438.880],
-  ["met5", 2373.260, 1466.080],
-  ["met5", 2373.260, 1493.280],
-  ["met5", 2373.260, 1520.480],
-  ["met5", 2373.260, 1547.680],
-  ["met5", 2373.260, 1574.880],
-  ["met5", 2373.260, 160.480],
-  ["met5", 2373.260, 187.680],
-  ["met5", 2373.260, 214.880],
-  ["met5", 2373.260, 24.480],
-  ["met5", 2373.260, 242.080],
-  ["met5", 2373.260, 269.280],
-  ["met5", 2373.260, 296.480],
-  ["met5", 2373.260, 323.680],
-  ["met5", 2373.260, 350.880],
-  ["met5", 2373.260, 378.080],
-  ["met5", 2373.260, 405.280],
-  ["met5", 2373.260, 432.480],
-  ["met5", 2373.260, 459.680],
-  ["met5", 2373.260, 486.880],
-  ["met5", 2373.260, 51.680],
-  ["met5", 2373.260, 514.080],
-  ["met5", 2373.260, 541.280],
-  ["met5", 2373.260, 568.480],
-  ["met5", 2373.260, 595.680],
-  ["met5", 2373.260, 622.880],
-  ["met5", 2373.260, 650.080],
-  ["met5", 2373.260, 677.280],
-  ["met5", 2373.260, 704.480],
-  ["met5", 2373.260, 731.680],
-  ["met5", 2373.260, 758.880],
-  ["met5", 2373.260, 78.880],
-  ["met5", 2373.260, 786.080],
-  ["met5", 2373.260, 813.280],
-  ["met5", 2373.260, 840.480],
-  ["met5", 2373.260, 867.680],
-  ["met5", 2373.260, 894.880],
-  ["met5", 2373.260, 922.080],
-  ["met5", 2373.260, 949.280],
-  ["met5", 2373.260, 976.480],
+  ["met5", 2374.640, 1003.680],
+  ["met5", 2374.640, 1030.880],
+  ["met5", 2374.640, 1058.080],
+  ["met5", 2374.640, 106.080],
+  ["met5", 2374.640, 1085.280],
+  ["met5", 2374.640, 1112.480],
+  ["met5", 2374.640, 1139.680],
+  ["met5", 2374.640, 1166.880],
+  ["met5", 2374.640, 1194.080],
+  ["met5", 2374.640, 1221.280],
+  ["met5", 2374.640, 1248.480],
+  ["met5", 2374.640, 1275.680],
+  ["met5", 2374.640, 1302.880],
+  ["met5", 2374.640, 133.280],
+  ["met5", 2374.640, 1330.080],
+  ["met5", 2374.640, 1357.280],
+  ["met5", 2374.640, 1384.480],
+  ["met5", 2374.640, 1411.680],
+  ["met5", 2374.640, 1438.880],
+  ["met5", 2374.640, 1466.080],
+  ["met5", 2374.640, 1493.280],
+  ["met5", 2374.640, 1520.480],
+  ["met5", 2374.640, 1547.680],
+  ["met5", 2374.640, 1574.880],
+  ["met5", 2374.640, 160.480],
+  ["met5", 2374.640, 187.680],
+  ["met5", 2374.640, 214.880],
+  ["met5", 2374.640, 24.480],
+  ["met5", 2374.640, 242.080],
+  ["met5", 2374.640, 269.280],
+  ["met5", 2374.640, 296.480],
+  ["met5", 2374.640, 323.680],
+  ["met5", 2374.640, 350.880],
+  ["met5", 2374.640, 378.080],
+  ["met5", 2374.640, 405.280],
+  ["met5", 2374.640, 432.480],
+  ["met5", 2374.640, 459.680],
+  ["met5", 2374.640, 486.880],
+  ["met5", 2374.640, 51.680],
+  ["met5", 2374.640, 514.080],
+  ["met5", 2374.640, 541.280],
+  ["met5", 2374.640, 568.480],
+  ["met5", 2374.640, 595.680],
+  ["met5", 2374.640, 622.880],
+  ["met5", 2374.640, 650.080],
+  ["met5", 2374.640, 677.280],
+  ["met5", 2374.640, 704.480],
+  ["met5", 2374.640, 731.680],
+  ["met5", 2374.640, 758.880],
+  ["met5", 2374.640, 78.880],
+  ["met5", 2374.640, 786.080],
+  ["met5", 2374.640, 813.280],
+  ["met5", 2374.640, 840.480],
+  ["met5", 2374.640, 867.680],
+  ["met5", 2374.640, 894.880],
+  ["met5", 2374.640, 922.080],
+  ["met5", 2374.640, 949.280],
+  ["met5", 2374.640, 976.480],
 ]
