@@ -19,8 +19,10 @@ set_false_path -hold -from [get_ports rst_n]
 # hresetn is an AHB-Lite input. The engine side of the bridge sees it only
 # through a register on hclk, which clears the bridge's reset synchronizer on
 # clk, or the bridge's engine registers directly when test_mode bypasses it.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins hresetn_sampled*/CLK]
-set_false_path -hold -from [get_pins hresetn_sampled*/CLK]
+# The bound ends at clk registers only: the register's scan link and the
+# fabric side's own paths stay timed on hclk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins hresetn_sampled*/CLK] -to [get_clocks clk]
+set_false_path -hold -from [get_pins hresetn_sampled*/CLK] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Register bridge, hclk to clk
@@ -31,10 +33,12 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_req
 set_false_path -hold -to [get_pins u_bridge/u_request_sync/stage1*/D]
 
 # Direction, address and write data are held while the request is open.
-# Synthesis names these registers after the ports that they drive.
+# Synthesis names these registers after the ports that they drive. The
+# bound ends at clk registers only, so that their scan links keep a hold
+# check on hclk.
 set held_request [get_pins {u_bridge/reg_write*/CLK u_bridge/reg_addr*/CLK u_bridge/reg_wdata*/CLK}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_request
-set_false_path -hold -from $held_request
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Register bridge, clk to hclk
@@ -52,16 +56,20 @@ set_false_path -hold -to [get_pins u_bridge/u_alive_sync/stage1*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_bridge/u_flag_sync/stage1*/D]
 set_false_path -hold -to [get_pins u_bridge/u_flag_sync/stage1*/D]
 
-# Read data is held while the acknowledge is high
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_bridge/bus_rdata*/CLK]
-set_false_path -hold -from [get_pins u_bridge/bus_rdata*/CLK]
+# Read data is held while the acknowledge is high. The bound ends at hclk
+# registers only, so that the scan links keep a hold check on clk.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins u_bridge/bus_rdata*/CLK] -to [get_clocks hclk]
+set_false_path -hold -from [get_pins u_bridge/bus_rdata*/CLK] -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
 # The SRAM views limit address and mask slew to 0.04 ns, the end of their
-# tables, which no cell meets. The whole design is held to the 0.5 ns that
-# the same views give their other inputs, and the flow reads the views
-# without the pin limit.
-set_max_transition 0.5 [current_design]
+# tables, which no cell meets. The flow reads run-time views without that
+# pin limit, so every SRAM input falls to the views' default of 0.5 ns.
+# The rest of the design keeps the standard-cell library's 1.5 ns: a
+# design-wide 0.5 ns put 14,800 slew repairs, 6,900 buffers and 164,000 um2
+# into the first timing-driven placement (run R08), which overfilled the band
+# and congested the strips beside the FFT store.
+set_max_transition 1.5 [current_design]

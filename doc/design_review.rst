@@ -64,8 +64,7 @@ SR-03  serious  A new capture can overwrite bursts that    CAPTURE is rejected w
 =================================
 
 Work on the design found the faults in the following table, which the plan
-did not have. Each is fixed in the design or flow and covered as shown,
-except IM-05, whose fix is not yet made.
+did not have. Each is fixed in the design or flow and covered as shown.
 
 ====== ======== ========================================== ============================================= ================================== ==========
 Id     Severity Failing case                               Fix                                           Covered by                         State
@@ -83,8 +82,8 @@ IM-03  serious  scan_en, timed on both clocks, gave paths  The flow reads the fu
                 its 10,900 loads on a 60 ns line.          enable's tree by position.
 IM-04  serious  A chain that ended on hresetn_sampled put  Crossing sources start their chains.          stitched placement timing (R07)    passed
                 the crossing bound on scan_out[15].
-IM-05  serious  The crossing exceptions from the held      Limit them to the other clock.                sign-off hold check on the scan    open
-                request registers, bus_rdata and                                                         links
+IM-05  serious  The crossing exceptions from the held      Limit them to the other clock (-to the        sign-off hold check on the scan    open
+                request registers, bus_rdata and           receiving clock), from run R09.               links of the first routed run
                 hresetn_sampled also cover their scan
                 links, which then get no hold check.
 IM-06  serious  One tree for all sinks put the clock gates Separate register, SRAM and gate branches    clock check (R07: branches within  passed
@@ -93,4 +92,12 @@ IM-06  serious  One tree for all sinks put the clock gates Separate register, SR
 IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     open
                 by up to 0.43 ns, since a buffer at the
                 driver would slow the functional path.
+IM-08  serious  A design-wide 0.5 ns slew limit, meant     The limit stays 0.5 ns at the SRAM inputs     cell area and row density after    open
+                for the SRAM inputs, made repair_design    (the run-time views' default) and is the      the tree and global-route
+                fix 14,800 nets with 6,900 buffers and     library's 1.5 ns elsewhere, from run R09.     overflow of run R09
+                14,700 resized cells at placement
+                (+164,000 um2). Cells grew 48% from
+                synthesis to the tree, the rows reached
+                71%, and the strips beside the FFT store
+                overflowed (run R08).
 ====== ======== ========================================== ============================================= ================================== ==========
