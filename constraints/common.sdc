@@ -66,10 +66,9 @@ set_false_path -hold -from [get_pins u_bridge/bus_rdata*/CLK] -to [get_clocks hc
 # ----------------------------------------------------------------------------
 
 # The SRAM views limit address and mask slew to 0.04 ns, the end of their
-# tables, which no cell meets. The flow reads run-time views without that
-# pin limit, so every SRAM input falls to the views' default of 0.5 ns.
-# The rest of the design keeps the standard-cell library's 1.5 ns: a
-# design-wide 0.5 ns put 14,800 slew repairs, 6,900 buffers and 164,000 um2
-# into the first timing-driven placement (run R08), which overfilled the band
-# and congested the strips beside the FFT store.
+# tables, which no cell meets. The flow reads run-time views that hold those
+# pins to 0.5 ns instead. The rest of the design keeps the standard-cell
+# library's 1.5 ns: a design-wide 0.5 ns put 14,800 slew repairs, 6,900
+# buffers and 164,000 um2 into the first timing-driven placement (run R08),
+# which overfilled the band and congested the strips beside the FFT store.
 set_max_transition 1.5 [current_design]

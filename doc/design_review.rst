@@ -92,9 +92,9 @@ IM-06  serious  One tree for all sinks put the clock gates Separate register, SR
 IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     open
                 by up to 0.43 ns, since a buffer at the
                 driver would slow the functional path.
-IM-08  serious  A design-wide 0.5 ns slew limit, meant     The limit stays 0.5 ns at the SRAM inputs     cell area and row density after    open
-                for the SRAM inputs, made repair_design    (the run-time views' default) and is the      the tree and global-route
-                fix 14,800 nets with 6,900 buffers and     library's 1.5 ns elsewhere, from run R09.     overflow of run R09
+IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM views hold address and      cell area and row density after    open
+                for the SRAM inputs, made repair_design    mask pins to 0.5 ns; the rest keeps the       the tree and global-route
+                fix 14,800 nets with 6,900 buffers and     library's 1.5 ns, from run R09.               overflow of run R09
                 14,700 resized cells at placement
                 (+164,000 um2). Cells grew 48% from
                 synthesis to the tree, the rows reached

@@ -30,8 +30,14 @@ def lef_with_antennas(text):
     return text
 
 
-def lib_without_slew_limit(text):
-    text, count = re.subn(r"^\s*max_transition\s*:\s*[\d.]+\s*;\s*\n", "", text, flags=re.M)
+# Slew limit given to the SRAM inputs that the kit limits to 0.04 ns, the end
+# of their tables, which no cell meets. The kit's views give every other input
+# no limit of its own.
+SRAM_INPUT_SLEW = 0.5
+
+
+def lib_with_slew_limit(text):
+    text, count = re.subn(r"^(\s*max_transition\s*:\s*)[\d.]+(\s*;)", rf"\g<1>{SRAM_INPUT_SLEW}\g<2>", text, flags=re.M)
     if count == 0:
         raise SystemExit("macro_views: no max_transition found in the Liberty")
     return text
@@ -46,7 +52,7 @@ def main():
         lef = (kit / "lef" / f"{macro}.lef").read_text()
         lib = (kit / "lib" / f"{macro}_TT_1p8V_25C.lib").read_text()
         (out / f"{macro}.lef").write_text(lef_with_antennas(lef))
-        (out / f"{macro}.lib").write_text(lib_without_slew_limit(lib))
+        (out / f"{macro}.lib").write_text(lib_with_slew_limit(lib))
         print(f"macro_views: {macro}")
 
 

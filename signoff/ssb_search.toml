@@ -48,7 +48,7 @@ sdc  = ["constraints/shift.sdc", "constraints/common.sdc"]
 
 [[timing.macro_pin]]
 name   = ["u_*/u_sram/addr0", "u_*/u_sram/addr1", "u_*/u_sram/wmask0"]
-reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow holds them to 0.5 ns, the views' default for their other inputs, and sign-off to the SDC's 1.5 ns"
+reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow's run-time views hold them to 0.5 ns, and sign-off to the SDC's 1.5 ns"
 
 # ------------------------------------------------------------------------------
 # Scan
