@@ -577,9 +577,10 @@ fed at the strap ends on all four edges.
 10.3 Clocking
 -------------
 
-``clk`` enters at the north-east corner. A trunk of two clkbuf_16 cells,
-one beside the pin and one at the north end of the trunk channel, with
-double width and spacing, carries it to the root at the west mouth of gap 1.
+``clk`` enters at the north-east corner. One clkbuf_16 beside the pin drives
+the trunk, about 1 mm with double width and spacing, to the root at the west
+mouth of gap 1. A second trunk cell at the north end of the trunk channel
+added a level of 0.42 ns and was taken out.
 Three clkbuf_16 cells there drive three trees: the ungated registers, the
 SRAM clock pins, and the eight clock gates. With one tree for all sinks, the
 tree builder put the gates and SRAMs on an early branch of their own, and the

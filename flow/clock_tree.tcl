@@ -53,15 +53,16 @@ proc add_clock_buffer {name input_net x y} {
   return $output_net
 }
 
+# One clkbuf_16 beside the pin drives the 1 mm of trunk to the root. A second
+# one at the north end of the trunk channel added a 0.42 ns level (run R07).
 set entry_net  [add_clock_buffer clock_entry $clock_net [expr {min($pin_x, [$core xMax] - [um_to_dbu 12])}] $north_y]
-set corner_net [add_clock_buffer clock_corner $entry_net $trunk_x $north_y]
 
 # The root drives three trees: registers, SRAM clock pins and clock gates.
 # On one net the tree builder would put the gates and SRAMs on a separate
 # early tree and the gated registers would come out over 1 ns late.
-set root_net  [add_clock_buffer clock_root $corner_net $trunk_x $root_y]
-set macro_net [add_clock_buffer clock_macro_feed $corner_net $trunk_x [expr {$root_y + [um_to_dbu 5.44]}]]
-set gate_net  [add_clock_buffer clock_gate_feed $corner_net $trunk_x [expr {$root_y - [um_to_dbu 5.44]}]]
+set root_net  [add_clock_buffer clock_root $entry_net $trunk_x $root_y]
+set macro_net [add_clock_buffer clock_macro_feed $entry_net $trunk_x [expr {$root_y + [um_to_dbu 5.44]}]]
+set gate_net  [add_clock_buffer clock_gate_feed $entry_net $trunk_x [expr {$root_y - [um_to_dbu 5.44]}]]
 
 foreach iterm $sinks {
   $iterm disconnect
@@ -77,14 +78,14 @@ foreach iterm $sinks {
 
 # Trunk buffers join the rows, then stay
 detailed_placement
-set trunk_buffers {clock_entry clock_corner clock_root clock_macro_feed clock_gate_feed}
+set trunk_buffers {clock_entry clock_root clock_macro_feed clock_gate_feed}
 foreach name $trunk_buffers {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 # Double width and spacing on the trunk
 create_ndr -name trunk_2w2s -width {li1:met5 *2} -spacing {li1:met5 *2}
-foreach net [list $clock_net $entry_net $corner_net] {
+foreach net [list $clock_net $entry_net] {
   assign_ndr -ndr trunk_2w2s -net [$net getName]
 }
 
