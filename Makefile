@@ -55,6 +55,7 @@ DETAIL_STAMP    := $(call stamp,detail,$(STAGE_SOURCES) flow/detail_place.tcl)
 SCAN_STAMP      := $(call stamp,scan,$(STAGE_SOURCES) flow/scan_stitch.tcl)
 CTS_STAMP       := $(call stamp,cts,$(STAGE_SOURCES) flow/clock_tree.tcl)
 GROUTE_STAMP    := $(call stamp,groute,$(STAGE_SOURCES) flow/global_route.tcl)
+ANTENNA_STAMP   := $(call stamp,antenna,$(STAGE_SOURCES) flow/route_antennas.tcl)
 DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl)
 FINISH_STAMP    := $(call stamp,finish,$(STAGE_SOURCES) flow/finish.tcl)
 REPORT_STAMP    := $(call stamp,report,$(STAGE_SOURCES) flow/report_placed.tcl flow/layout_image.py)
@@ -148,8 +149,11 @@ $(RESULTS)/3_6_scan.odb: $(SCAN_STAMP) $(RESULTS)/3_5_place_dp.odb
 $(RESULTS)/4_cts.odb: $(CTS_STAMP) $(RESULTS)/3_6_scan.odb
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(RESULTS)/5_1_grt.odb: $(GROUTE_STAMP) $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt_repaired.odb: $(GROUTE_STAMP) $(RESULTS)/4_cts.odb
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(RESULTS)/5_1_grt.odb: $(ANTENNA_STAMP) $(RESULTS)/5_1_grt_repaired.odb
+	$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee $(LOGS)/5_1_antennas.log
 
 $(RESULTS)/5_2_route.odb: $(DROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log

@@ -71,7 +71,7 @@ set route_arguments [list \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 10 \
+  -droute_end_iter 30 \
   -verbose 1]
 
 detailed_route {*}$route_arguments
@@ -80,9 +80,10 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The diodes need another pass of the router
+# The diodes need another pass of the router. Repair is allowed to reroute
+# through the global route's leftover overflow, as in the stage before.
 if {[check_antennas]} {
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/5_2_antennas.txt
