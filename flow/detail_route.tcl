@@ -13,6 +13,12 @@ if {![grt::have_routes]} {
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Both routers take their layers from set_routing_layers (the detailed
+# router's own layer options stop it with DRT-0509)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1-met5 0.20
+
 # ----------------------------------------------------------------------------
 # Scan link hold
 # ----------------------------------------------------------------------------
@@ -67,8 +73,6 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 
 set route_arguments [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 30 \
