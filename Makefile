@@ -179,6 +179,13 @@ $(FLOW_DIR)/reports/placed.txt: $(REPORT_STAMP) $(RESULTS)/3_5_place_dp.odb
 	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/report_placed.log
 	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_5_place_dp.def $(FLOW_DIR)/reports/placed.png $(IMAGE_LEFS)
 
+# Cell area in the rows, by kind and by 50 um square, for the run records
+REPORT_ODB ?= $(RESULTS)/4_cts.odb
+
+.PHONY: report-density
+report-density:
+	REPORT_ODB=$(REPORT_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/row_density.tcl
+
 include verify.mk
 include checks.mk
 include xing.mk
