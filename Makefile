@@ -218,10 +218,14 @@ OWN_CHECKS += eco
 # check, and the project's own checks, with their verdicts last
 SIGNOFF_OUT := build/signoff/ssb_search
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 4
+
 signoff: $(FINAL)/6_final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "Sign-off command: $$(tail -1 $(SIGNOFF_OUT).log)"; \
 	exit $$status
