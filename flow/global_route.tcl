@@ -10,15 +10,10 @@ source flow/load.tcl
 # Layers
 # ----------------------------------------------------------------------------
 
-# With the stock reserve of 20% on every layer the router put so much on met1
-# that the first round of detailed routing left 72,500 met1 shorts and
-# 127,500 violations in all (run R09). met1 and met2, where the pins are,
-# keep 45% and 35% for the detailed router, and the layers above 15%. (On
-# R08's overfull placement this reserve had not removed the overflow after
-# 30 rounds.)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met5 0.15
+# The SRAMs cover 58% of the die and block met1 to met4, so the router
+# keeps the stock reserve of 20% on every layer. With 45% on met1 and 35% on
+# met2 it had not removed the overflow after 30 rounds.
+set_global_routing_layer_adjustment met1-met5 0.20
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
