@@ -25,4 +25,6 @@ R05   f4dc196    detailed place   -0.888     -23.7      -0.108    315        -  
 R06   07f2a00    detailed place   -0.157     -0.5       -0.104    83         -     667,967      r06_placement
 R07   e8fc19e    clock tree       -0.938     -8.4       0.031     -          -     667,967      r07_scan_clock_tree
 R08   bad4109    global route     -0.066     -11.0      -0.429    1,603      -     667,967      r08_global_route
+R09   ea2eeaf    detailed route   -0.223     -4.1       -0.069    40         -     667,967      r09_first_route
+R10   a4fb6d2    global route     -1.745     -          -0.326    1,979      -     667,967      r10_route_reserve
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
