@@ -2,9 +2,9 @@
 .. design_review.rst  -  review findings and their coverage
 .. ============================================================================
 
-==========================================
+===========================================
 GADFLY-SSE SSB search engine: design review
-==========================================
+===========================================
 
 1. Findings
 ===========
@@ -34,8 +34,9 @@ DR-04  serious  The first access after a reset is lost or  hresetn resets the fa
 DR-05  serious  ECO 2's flag sets again after it is        Saturation qualified by the engine's write    ECO 2 bench run                    open
                 cleared, from a gated engine's stale       enable and accumulate select, flag on an
                 operands.                                  ungated clock leaf.
-DR-06  serious  The band holds the logic only at 74 to 84  Channels take logic except at pin strips     density map and global-route       failed
-                percent density.                           and mouths, band held near 65 percent.        overflow of the first placement
+DR-06  serious  The band holds the logic only at 74 to 84  Channels take logic except at pin strips     density map and global-route       open
+                percent density.                           and mouths, band held near 65 percent.        overflow: R08 72.7%, 1,603 edges;
+                                                                                                         R09 57.1% after scan, 40 edges
 DR-07  serious  The outline fits the macros only at the    Narrower channels, stated minimum cell area,  floorplan run on the first         passed
                 estimated cell area.                       checked at the first synthesis.               synthesized netlist
 DR-08  serious  A clock root at the band centre breaks the Root at the west mouth of gap 1, met5 trunk   clock tree run, insertion and      failed
@@ -92,10 +93,10 @@ IM-06  serious  One tree for all sinks put the clock gates Separate register, SR
 IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     open
                 by up to 0.43 ns, since a buffer at the
                 driver would slow the functional path.
-IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM views hold address and      cell area and row density after    open
+IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM views hold address and      cell area and row density after    passed
                 for the SRAM inputs, made repair_design    mask pins to 0.5 ns; the rest keeps the       the tree and global-route
-                fix 14,800 nets with 6,900 buffers and     library's 1.5 ns, from run R09.               overflow of run R09
-                14,700 resized cells at placement
+                fix 14,800 nets with 6,900 buffers and     library's 1.5 ns, from run R09.               overflow of run R09: 58.8% and 40
+                14,700 resized cells at placement                                                        edges
                 (+164,000 um2). Cells grew 48% from
                 synthesis to the tree, the rows reached
                 71%, and the strips beside the FFT store
