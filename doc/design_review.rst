@@ -34,7 +34,7 @@ DR-04  serious  The first access after a reset is lost or  hresetn resets the fa
 DR-05  serious  ECO 2's flag sets again after it is        Saturation qualified by the engine's write    ECO 2 bench run                    open
                 cleared, from a gated engine's stale       enable and accumulate select, flag on an
                 operands.                                  ungated clock leaf.
-DR-06  serious  The band holds the logic only at 74 to 84  Channels take logic except at pin strips     density map and global-route       open
+DR-06  serious  The band holds the logic only at 74 to 84  Channels take logic except at pin strips      density map and global-route       open
                 percent density.                           and mouths, band held near 65 percent.        overflow: R08 72.7%, 1,603 edges;
                                                                                                          R09 57.1% after scan, 40 edges
 DR-07  serious  The outline fits the macros only at the    Narrower channels, stated minimum cell area,  floorplan run on the first         passed
@@ -54,7 +54,7 @@ SR-01  serious  A one-hclk hresetn pulse just after the    The engine side's rea
                 acknowledge complete the next access with  request is seen low, so the fabric waits for
                 the old read data.                         that echo before a new request.
 SR-02  serious  The number of refused cycles after rst_n   The specification gives a minimum and a       bench run reset_phases, swept      passed
-                cannot be exact, since rst_n is            maximum with either response between.        rst_n phases
+                cannot be exact, since rst_n is            maximum with either response between.         rst_n phases
                 asynchronous to both clocks.
 SR-03  serious  A new capture can overwrite bursts that    CAPTURE is rejected with ERROR from search    bench run capture_rules            passed
                 the SSS stage still reads.                 start until the SSS stage ends, and strobes
@@ -87,7 +87,7 @@ IM-05  serious  The crossing exceptions from the held      Limit them to the oth
                 request registers, bus_rdata and           receiving clock), from run R09.               links of the first routed run
                 hresetn_sampled also cover their scan
                 links, which then get no hold check.
-IM-06  serious  One tree for all sinks put the clock gates Separate register, SRAM and gate branches    clock check (R07: branches within  passed
+IM-06  serious  One tree for all sinks put the clock gates Separate register, SRAM and gate branches     clock check (R07: branches within  passed
                 and SRAMs on an early branch, and gated    from the root, SRAM branch delayed to the     0.1 ns), but the whole tree fails
                 registers came out over 1 ns late.         registers' mean.                              DR-08
 IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     open
