@@ -179,6 +179,19 @@ $(FLOW_DIR)/reports/placed.txt: $(REPORT_STAMP) $(RESULTS)/3_5_place_dp.odb
 	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/report_placed.log
 	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_5_place_dp.def $(FLOW_DIR)/reports/placed.png $(IMAGE_LEFS)
 
+# Pictures for the run records: the global route with its overflowing edges
+# in red, and the routed layout
+$(FLOW_DIR)/reports/global_route.png: $(RESULTS)/5_1_grt.odb flow/picture_def.tcl flow/layout_image.py
+	PICTURE_ODB=$< PICTURE_DEF=$(RESULTS)/5_1_grt.def $(OPENROAD) flow/picture_def.tcl > $(LOGS)/picture_grt.log 2>&1
+	CONGESTION_REPORT=$(FLOW_DIR)/reports/5_1_congestion.rpt \
+	  $(PYTHON_EXE) flow/layout_image.py $(RESULTS)/5_1_grt.def $@ $(IMAGE_LEFS)
+
+$(FLOW_DIR)/reports/routed.png: $(FINAL)/6_final.odb flow/layout_image.py
+	$(PYTHON_EXE) flow/layout_image.py $(FINAL)/6_final.def $@ $(IMAGE_LEFS)
+
+.PHONY: pictures
+pictures: $(FLOW_DIR)/reports/global_route.png $(FLOW_DIR)/reports/routed.png
+
 # Cell area in the rows, by kind and by 50 um square, for the run records
 REPORT_ODB ?= $(RESULTS)/4_cts.odb
 

@@ -110,7 +110,12 @@ With the stock reserve of 20% on every layer, five minutes of routing:
    met5             32175          6956           21.62%             1 /  0 / 3
    Total          1075834        501314           46.60%             3 /  2 / 40
 
-against 1,603 edges in R08 after two hours. With global-route parasitics
+against 1,603 edges in R08 after two hours. The picture (``make pictures``
+writes it) shows the overflowing edges in red: north-west of the FFT store,
+in the strip south of it, and at the west mouth of gap 2.
+
+.. image:: r09_global_route.png
+ With global-route parasitics
 setup was -1.483 ns before repair and -0.038 ns after it (four endpoints);
 hold was -0.228 ns before and repaired with 234 buffers.
 

@@ -9,37 +9,55 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![placement with global-route overflow in red, run R08](runs/global_route.png)
+![global route of run R09, SRAMs in blue, blockages in orange, the 40 overflowing edges in red](runs/r09_global_route.png)
 
 ## Status
 
 Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
-testbench run bit for bit against the reference model. The flow is written
-through GDS: scan stitching, clock trunk and trees, global and detailed
-route, fill and stream-out, and `make signoff` runs it with the sign-off
-command and the project's own checks. The first full pass (R07 and R08,
-commits e8fc19e to b21a5db) has run through the clock tree and global
-route. Global route leaves 1,603 edges of overflow around
-the FFT store and over the north and south SRAM rows, and the clock tree
-misses both its insertion and its skew limit. Detailed route, GDS and the
-whole `signoff run` on the routed database have not completed yet. Each
-figure below names the run and commit that made it.
+testbench run bit for bit against the reference model; it is frozen (see
+below). The flow is written through GDS: scan stitching, clock trunk and
+trees, global route, antenna repair, detailed route, fill and stream-out,
+and `make signoff` runs it with the sign-off command and the project's own
+checks.
+
+The first routed pass (R09, commits ff7d7b4 to ea2eeaf) fixed the cause of
+R08's overflow: a design-wide 0.5 ns slew limit had put 6,900 buffers and
+164,000 um2 into placement. With the library's limit the rows hold 57% after
+scan and 59% after the tree (71% in R08), global route leaves 40 edges of
+overflow (1,603 in R08), and setup with global-route parasitics is -0.223 ns
+after antenna repair. Detailed route is slow to converge: its first rounds
+left 127,545, 93,294 and 92,164 violations, most of them met1 shorts in the
+densest rows, and it had not finished when these figures were written, so
+no GDS and no whole `signoff run` exist yet. The clock tree still misses
+its insertion and skew limits. Each figure below names the run and commit
+that made it.
+
+## RTL freeze
+
+The RTL is frozen at commit 07f2a00 (its last change, the sorter's squares
+summed over two cycles), declared at the commit of this README. The reports
+of R07 to R10 call for no RTL change: the overflow came from the
+constraints (IM-08), the setup misses after repair are under 0.25 ns and
+lie in the flow's reach, and the clock misses are the tree's. From here an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.066 ns, TNS -11.0 ns with global-route parasitics after repair | R08, bad4109 |
-| Hold | no violation at ff, -40 C | -0.429 ns on 965 scan data pins before the scan link fix | R08, bad4109 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.223 ns, TNS -4.1 ns with global-route parasitics after antenna repair | R09, ea2eeaf |
+| Hold | no violation at ff, -40 C | -0.069 ns after antenna repair; 29 scan links given a delay cell before detailed route | R09, ea2eeaf |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | sign-off function checks, a9ccccc |
-| Cells | about 36,000 (ceiling 72,000) | 70,105 standard cells and 8 SRAMs | synthesis of R07, e8fc19e |
+| Cells | about 36,000 (ceiling 72,000) | 70,105 standard cells and 8 SRAMs; signoff size check passes | synthesis of R09, ff7d7b4 |
 | Outline | rectangle 1.5:1, 44% starting utilization | core 2,356.1 x 1,569.4 um, 1.501:1, 44.08%; die 2,375.4 x 1,591.2 um | R07, e8fc19e |
+| Row density | about 65% after scan (plan) | 57.1% after scan, 58.8% after the tree | R09, ff7d7b4 |
 | Coverage | 90% lines and branches | 99.4% and 99.3% | sign-off function checks, a9ccccc |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function checks, a9ccccc |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched and the global-route netlists | R07, e8fc19e; R08, b21a5db |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.958 ns and 1.323 ns with placement parasitics; 6.795 ns and 3.119 ns with global-route parasitics | R07, e8fc19e; R08, b21a5db |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched netlist | R09, ff7d7b4 (CI of 3214386) |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
 | ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | 2.68 ns or more in every engine, about 960 um2 each, every hook present | R08, b21a5db |
-| Global route | no overflow | 1,603 edges | R08, bad4109 |
+| Global route | no overflow | 40 edges | R09, ff7d7b4 |
+| Detailed route | no violation | 92,164 after three rounds, still running | R09, a594e27 |
 | IR drop | at most 3% per rail | not yet run | |
 
 ## Size
@@ -66,36 +84,35 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Global route overflows (R08: 1,603 edges after ten rounds, 5,313 after
-  five) in the band around the FFT store and over the north and south SRAM
-  rows. The SRAMs cover 58% of the die and block met1 to met4, and the rows
-  hold about 72% of cells after scan, taps and repair against the plan's 65%
-  (DR-06). Closing it needs a floorplan change or less logic.
-- Clock insertion 4.96 ns and skew 1.32 ns against 3.5 and 0.7 ns (R07,
-  DR-08). Each clkbuf_16 level takes 0.4 to 0.55 ns at the slow corner, and
-  the tree below the root has five levels after a trunk of 1.45 ns. With
-  global-route parasitics combiner engine 2's gated branch, routed round the
-  congested mouth of gap 2, arrives at 6.8 ns (R08).
-- Setup after global-route repair is -0.066 ns (TNS -11.0 ns), mostly the
-  lanes' accumulator carry chains, which also lose up to 0.43 ns to skew.
-- Hold repair leaves 965 scan data pins failing by up to 0.43 ns, because a
-  buffer at the driver would slow the functional path. The detailed-route
-  stage now gives each such pin a delay cell of its own. Not yet run.
-- The crossing exceptions on `hresetn_sampled`, the bridge's held request
-  registers and `bus_rdata` also cover those registers' scan links inside
-  one clock, so the links get no hold check. They must be limited to the
-  other clock (`-to [get_clocks ...]`). Not yet changed, because every flow
-  stage depends on the constraints.
-- Detailed route, GDS, the whole `signoff run` and the own checks on the
-  routed database have not completed. ECO readiness is shown at global
-  route (R08), not yet on the routed design.
+- Detailed route (R09) converges slowly: 127,545 violations after its first
+  round, 93,294 after the second and 92,164 after the third, mostly met1
+  shorts. Of 571 squares of 50 um, 116 are over 75% full after scan, up to
+  93% beside the front-end pins and the FFT store, while the rows average
+  57%. R11 places with a density target of 0.62 instead of 0.70 to spread
+  them (branch place-density, not yet on main). More reserve on met1 and
+  met2 at global route (R10) overflowed 1,979 edges and was reverted.
+- No GDS, no whole `signoff run`, no IR-drop figure and no own checks on a
+  routed database yet; ECO readiness is shown at global route (R08) only.
+- Clock insertion 4.895 ns and skew 1.283 ns against 3.5 and 0.7 ns (R09,
+  DR-08). Each clkbuf_16 level takes about 0.5 ns at the slow corner, and
+  the latest registers sit eight levels below the pin: the gate feed, two
+  levels to the eight clock gates, the gate and three levels below it.
+  Taking out the second trunk cell saved only 0.06 ns. Meeting the limit
+  needs the gated branches as shallow as the ungated ones, for example
+  clock gates cloned to the leaf clusters, which the sign-off equivalence
+  check must accept.
+- Setup with global-route parasitics is -0.223 ns after antenna repair (TNS
+  -4.1 ns), hold -0.069 ns; detailed route and its extraction decide both.
+- IM-05 is fixed in the constraints (R09) but not yet seen in sign-off's
+  hold check; IM-07's scan-link delay cells ran in R09 (29 pins) and are not
+  yet judged on routed timing.
 - Seven mutant survivors are judged unobservable from the RTL, which is not
   a proof (doc/verification.rst). IM-02 has no test that fails without its
   fix.
 - The size is about twice the planned 36,000 cells (see above).
-- CI takes about 60 minutes, against an aim of 20: global placement alone
-  takes about 40. `.ci/run` on a clean clone of b21a5db with an empty HOME
-  passed in 60 minutes.
+- CI takes about 55 minutes, against an aim of 20: global placement alone
+  takes about 30. `.ci/run` on a clean clone of 3214386 with an empty HOME
+  passed in 55 minutes (3,320 s).
 
 ## Use
 
