@@ -121,7 +121,10 @@ check-cells         PASS, 70,105 standard cells and 8 SRAMs, 1.95 times the  syn
 check-outline       PASS, core 1.501 and die 1.493, 143 pins on their sides  global-route database (R08)
 check-utilization   PASS, 44.08%                                             floorplan (R07)
 check-clock         FAIL, insertion 6.795 ns and skew 3.119 ns               global-route database (R08)
+check-clock         FAIL, insertion 4.895 ns and skew 1.283 ns               clock-tree database (R09)
 check-eco           PASS, loop stage slack 2.68 ns or more, every hook       global-route database (R08)
+check-eco           FAIL, engine 0 has 826 um2 of free rows (900 needed);    global-route database (R09)
+                    loop stage slack 1.73, 2.45 and 2.57 ns, every hook
 =================== ======================================================== ===========================
 
 Every ``-broken`` target has been run and passed, so each check was seen to
