@@ -64,8 +64,11 @@ export CORE_ASPECT      = 1.5
 # Placement
 # ----------------------------------------------------------------------------
 
-# Just above the placer's least feasible density of 0.66 after scan and taps
-export PLACE_DENSITY = 0.70
+# With the library's slew limit the rows hold 57% after scan (run R09). A
+# target of 0.70 let 116 of 571 squares of 50 um pass 75%, up to 93%, and
+# the first round of detailed routing left 72,500 met1 shorts; 0.62 spreads
+# the cells nearer the mean.
+export PLACE_DENSITY = 0.62
 
 # ----------------------------------------------------------------------------
 # Routing
