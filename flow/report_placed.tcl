@@ -172,21 +172,30 @@ close $density_report
 
 # A quick global route for the congestion figure only. The clock nets wait
 # for their tree, so nets of over 300 pins are left out.
+file delete -force $reports/placed_congestion.rpt
+utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations 10 -skip_large_fanout_nets 300 \
   -congestion_report_file $reports/placed_congestion.rpt
+set route_messages [utl::teeStringEnd]
 
-# Overflowed edges of the global-route grid, and their overflow, by region
+# Overflowed edges of the global-route grid, and their overflow, by region.
+# The router writes no report when nothing overflows, which its own total
+# must then confirm.
 set edges {}
-set rpt [open $reports/placed_congestion.rpt]
-while {[gets $rpt line] >= 0} {
-  if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
-    set edge_overflow $overflow
+if {[file exists $reports/placed_congestion.rpt]} {
+  set rpt [open $reports/placed_congestion.rpt]
+  while {[gets $rpt line] >= 0} {
+    if {[regexp {overflow:([0-9]+)} $line -> overflow]} {
+      set edge_overflow $overflow
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend edges [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $edge_overflow]
+    }
   }
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    lappend edges [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $edge_overflow]
-  }
+  close $rpt
+} elseif {![regexp {\nTotal\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ /\s+[0-9]+ /\s+0\s*\n} $route_messages]} {
+  error "the global route wrote no congestion report and does not state a total overflow of 0"
 }
-close $rpt
 
 set congestion_report [open $reports/placed_congestion.txt w]
 puts $congestion_report [format "%-24s %10s %10s" region "edges" "overflow"]
