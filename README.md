@@ -88,9 +88,12 @@ planned because of their multipliers with two register stages each.
   round, 93,294 after the second and 92,164 after the third, mostly met1
   shorts. Of 571 squares of 50 um, 116 are over 75% full after scan, up to
   93% beside the front-end pins and the FFT store, while the rows average
-  57%. R11 places with a density target of 0.62 instead of 0.70 to spread
-  them (branch place-density, not yet on main). More reserve on met1 and
-  met2 at global route (R10) overflowed 1,979 edges and was reverted.
+  57%. R11 (commit 292a83f, on the main line since 764afe5) places with a
+  density target of 0.62 instead of 0.70: the densest square falls to 87%,
+  global route leaves 23 edges, and setup after global-route repair is
+  -0.035 ns; its detailed route had not started when these figures were
+  written. More reserve on met1 and met2 at global route (R10) overflowed
+  1,979 edges and was reverted.
 - No GDS, no whole `signoff run`, no IR-drop figure and no own checks on a
   routed database yet; ECO readiness is shown at global route (R08) only.
 - Clock insertion 4.895 ns and skew 1.283 ns against 3.5 and 0.7 ns (R09,
@@ -103,6 +106,10 @@ planned because of their multipliers with two register stages each.
   check must accept.
 - Setup with global-route parasitics is -0.223 ns after antenna repair (TNS
   -4.1 ns), hold -0.069 ns; detailed route and its extraction decide both.
+- check-eco on R09's global-route database finds 826 um2 of free rows
+  beside combiner engine 0 against the 900 um2 it asks (about 1,000 um2
+  planned); engines 1 and 2 keep 966 um2, and every loop stage has 1.73 ns
+  or more. Where five of engine 0's reserve cells went is not yet traced.
 - IM-05 is fixed in the constraints (R09) but not yet seen in sign-off's
   hold check; IM-07's scan-link delay cells ran in R09 (29 pins) and are not
   yet judged on routed timing.
