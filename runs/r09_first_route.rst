@@ -164,5 +164,18 @@ violations, most of them met1 shorts:
    Metal Spacing        0      0  16196      0   5132      0   1826      0    148      0    149
    Short                0     17  72519    113  12598      0   5242      3    135      9    123
 
-The second round took 38 minutes and left 93,294 violations (62,349 met1
-shorts). The route was in its third round when this record was written.
+The rounds so far, each at 8 threads with R10 and R11 running beside it
+for part of the time:
+
+===== ========== =========== ===========
+Round Minutes    Violations  met1 shorts
+===== ========== =========== ===========
+0     35.5       127,545     72,519
+1     38.2       93,294      62,349
+2     35.7       89,222      -
+3     56.3       23,693      13,095
+===== ========== =========== ===========
+
+The route was in its fifth round (20,177 violations at half way) when this
+record was written. Antenna repair, fill, GDS and the whole ``signoff run``
+follow it in the same ``make gds``.

@@ -25,10 +25,13 @@ R08's overflow: a design-wide 0.5 ns slew limit had put 6,900 buffers and
 164,000 um2 into placement. With the library's limit the rows hold 57% after
 scan and 59% after the tree (71% in R08), global route leaves 40 edges of
 overflow (1,603 in R08), and setup with global-route parasitics is -0.223 ns
-after antenna repair. Detailed route is slow to converge: its first rounds
-left 127,545, 93,294 and 92,164 violations, most of them met1 shorts in the
-densest rows, and it had not finished when these figures were written, so
-no GDS and no whole `signoff run` exist yet. The clock tree still misses
+after antenna repair. Detailed route is slow to converge: its first four
+rounds left 127,545, 93,294, 89,222 and 23,693 violations, most of them met1
+shorts in the densest rows, in three hours, and it had not finished when
+these figures were written, so no GDS and no whole `signoff run` exist yet.
+R11 (commit 292a83f, on the main line since 764afe5) places with a density
+target of 0.62 instead of 0.70 and gives better figures at every stage so
+far; its detailed route was in its first round. The clock tree still misses
 its insertion and skew limits. Each figure below names the run and commit
 that made it.
 
@@ -57,7 +60,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
 | ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | 2.68 ns or more in every engine, about 960 um2 each, every hook present | R08, b21a5db |
 | Global route | no overflow | 40 edges | R09, ff7d7b4 |
-| Detailed route | no violation | 92,164 after three rounds, still running | R09, a594e27 |
+| Detailed route | no violation | 127,545, 93,294, 89,222 and 23,693 violations after rounds 0 to 3, still running; R11's round 0 had 25,047 at half way against R09's 56,665 at 60% | R09, a594e27; R11, 292a83f |
 | IR drop | at most 3% per rail | not yet run | |
 
 ## Size
@@ -85,7 +88,7 @@ planned because of their multipliers with two register stages each.
 ## Open
 
 - Detailed route (R09) converges slowly: 127,545 violations after its first
-  round, 93,294 after the second and 92,164 after the third, mostly met1
+  round, 93,294, 89,222 and 23,693 after the next three, mostly met1
   shorts. Of 571 squares of 50 um, 116 are over 75% full after scan, up to
   93% beside the front-end pins and the FFT store, while the rows average
   57%. R11 (commit 292a83f, on the main line since 764afe5) places with a
