@@ -39,7 +39,7 @@ that made it.
 
 The RTL is frozen at commit 07f2a00 (its last change, the sorter's squares
 summed over two cycles), declared at the commit of this README. The reports
-of R07 to R10 call for no RTL change: the overflow came from the
+of R07 to R11 call for no RTL change: the overflow came from the
 constraints (IM-08), the setup misses after repair are under 0.25 ns and
 lie in the flow's reach, and the clock misses are the tree's. From here an
 RTL change needs a reason from a report, a review or a failing test.
@@ -48,8 +48,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.223 ns, TNS -4.1 ns with global-route parasitics after antenna repair | R09, ea2eeaf |
-| Hold | no violation at ff, -40 C | -0.069 ns after antenna repair; 29 scan links given a delay cell before detailed route | R09, ea2eeaf |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.223 ns, TNS -4.1 ns with global-route parasitics after antenna repair; R11 -0.224 ns, TNS -1.9 ns | R09, ea2eeaf; R11, 292a83f |
+| Hold | no violation at ff, -40 C | -0.069 ns after antenna repair, 29 scan links given a delay cell before detailed route; R11 -0.040 ns | R09, ea2eeaf; R11, 292a83f |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | sign-off function checks, a9ccccc |
 | Cells | about 36,000 (ceiling 72,000) | 70,105 standard cells and 8 SRAMs; signoff size check passes | synthesis of R09, ff7d7b4 |
 | Outline | rectangle 1.5:1, 44% starting utilization | core 2,356.1 x 1,569.4 um, 1.501:1, 44.08%; die 2,375.4 x 1,591.2 um | R07, e8fc19e |
@@ -58,8 +58,8 @@ RTL change needs a reason from a report, a review or a failing test.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function checks, a9ccccc |
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched netlist | R09, ff7d7b4 (CI of 3214386) |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
-| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | 2.68 ns or more in every engine, about 960 um2 each, every hook present | R08, b21a5db |
-| Global route | no overflow | 40 edges | R09, ff7d7b4 |
+| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | loop stage slack 1.73, 2.45 and 2.57 ns, every hook present; free rows 826, 966 and 966 um2, engine 0 under the check's 900 | R09, ea2eeaf |
+| Global route | no overflow | 40 edges; 23 in R11 | R09, ff7d7b4; R11, 292a83f |
 | Detailed route | no violation | 127,545, 93,294, 89,222 and 23,693 violations after rounds 0 to 3, still running; R11's round 0 had 25,047 at half way against R09's 56,665 at 60% | R09, a594e27; R11, 292a83f |
 | IR drop | at most 3% per rail | not yet run | |
 
