@@ -176,6 +176,6 @@ Round Minutes    Violations  met1 shorts
 3     56.3       23,693      13,095
 ===== ========== =========== ===========
 
-The route was in its fifth round (20,177 violations at half way) when this
-record was written. Antenna repair, fill, GDS and the whole ``signoff run``
+The route was in its fifth round (16,130 violations at 70%, 3 hours 10
+minutes after it started) when this record was written. Antenna repair, fill, GDS and the whole ``signoff run``
 follow it in the same ``make gds``.

@@ -45,5 +45,11 @@ The global route of R11:
 The lower target spreads the densest squares only a little, since the
 placer's target applies to its own bins and the mean is already 57%, but
 every figure above is as good or better than R09's, so commit 764afe5 takes
-it onto the main line. Antenna repair and detailed route of R11 were still
-running when this record was written.
+it onto the main line. Antenna repair took 10 minutes (R09: 23) and left
+2 net violations; setup was then -0.224 ns (TNS -1.9 ns) and hold
+-0.040 ns with global-route parasitics.
+
+The first detailed round was no better than R09's: 25,047 violations at
+half way and 53,129 at 70%, against R09's 56,665 at 60% and 70%. The met1
+shorts therefore do not come from the densest squares alone. The round was
+still running when this record was written.

@@ -30,8 +30,9 @@ rounds left 127,545, 93,294, 89,222 and 23,693 violations, most of them met1
 shorts in the densest rows, in three hours, and it had not finished when
 these figures were written, so no GDS and no whole `signoff run` exist yet.
 R11 (commit 292a83f, on the main line since 764afe5) places with a density
-target of 0.62 instead of 0.70 and gives better figures at every stage so
-far; its detailed route was in its first round. The clock tree still misses
+target of 0.62 instead of 0.70 and gives better figures through global
+route; its first detailed round was no better than R09's at 70% (53,129
+violations against 56,665). The clock tree still misses
 its insertion and skew limits. Each figure below names the run and commit
 that made it.
 
@@ -60,7 +61,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
 | ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | loop stage slack 1.73, 2.45 and 2.57 ns, every hook present; free rows 826, 966 and 966 um2, engine 0 under the check's 900 | R09, ea2eeaf |
 | Global route | no overflow | 40 edges; 23 in R11 | R09, ff7d7b4; R11, 292a83f |
-| Detailed route | no violation | 127,545, 93,294, 89,222 and 23,693 violations after rounds 0 to 3, still running; R11's round 0 had 25,047 at half way against R09's 56,665 at 60% | R09, a594e27; R11, 292a83f |
+| Detailed route | no violation | 127,545, 93,294, 89,222 and 23,693 violations after rounds 0 to 3, still running; R11's round 0 had 53,129 at 70%, against R09's 56,665 | R09, a594e27; R11, 292a83f |
 | IR drop | at most 3% per rail | not yet run | |
 
 ## Size
@@ -94,8 +95,9 @@ planned because of their multipliers with two register stages each.
   57%. R11 (commit 292a83f, on the main line since 764afe5) places with a
   density target of 0.62 instead of 0.70: the densest square falls to 87%,
   global route leaves 23 edges, and setup after global-route repair is
-  -0.035 ns; its detailed route had not started when these figures were
-  written. More reserve on met1 and met2 at global route (R10) overflowed
+  -0.035 ns; its first detailed round was no better than R09's at 70%
+  (53,129 violations against 56,665), so the shorts are not only the
+  densest squares' doing. More reserve on met1 and met2 at global route (R10) overflowed
   1,979 edges and was reverted.
 - No GDS, no whole `signoff run`, no IR-drop figure and no own checks on a
   routed database yet; ECO readiness is shown at global route (R08) only.
