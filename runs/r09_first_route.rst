@@ -116,8 +116,9 @@ in the strip south of it, and at the west mouth of gap 2.
 
 .. image:: r09_global_route.png
 
-With global-route parasitics setup was -1.483 ns before repair and -0.038 ns after it (four endpoints);
-hold was -0.228 ns before and repaired with 234 buffers.
+With global-route parasitics setup was -1.483 ns before repair and
+-0.038 ns after it (four endpoints); hold was -0.228 ns before and repaired
+with 234 buffers.
 
 The stage then stopped in antenna repair after inserting 3,273 diodes:
 
