@@ -18,6 +18,10 @@ LOGS    := $(FLOW_DIR)/logs
 STAMPS  := $(FLOW_DIR)/stamps
 
 OPENROAD   := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# The detailed router runs alone and takes most of the run, so it gets more
+# threads. Its result depends on the count, which is part of its stamp.
+ROUTE_CORES := 14
 PYTHON_EXE ?= python3
 
 IMAGE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
@@ -56,7 +60,7 @@ SCAN_STAMP      := $(call stamp,scan,$(STAGE_SOURCES) flow/scan_stitch.tcl)
 CTS_STAMP       := $(call stamp,cts,$(STAGE_SOURCES) flow/clock_tree.tcl)
 GROUTE_STAMP    := $(call stamp,groute,$(STAGE_SOURCES) flow/global_route.tcl)
 ANTENNA_STAMP   := $(call stamp,antenna,$(STAGE_SOURCES) flow/route_antennas.tcl)
-DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl)
+DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl,$(ROUTE_CORES))
 FINISH_STAMP    := $(call stamp,finish,$(STAGE_SOURCES) flow/finish.tcl)
 REPORT_STAMP    := $(call stamp,report,$(STAGE_SOURCES) flow/report_placed.tcl flow/layout_image.py)
 PICTURE_STAMP   := $(call stamp,picture,flow/floorplan_def.tcl flow/layout_image.py)
@@ -156,7 +160,7 @@ $(RESULTS)/5_1_grt.odb: $(ANTENNA_STAMP) $(RESULTS)/5_1_grt_repaired.odb
 	$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee $(LOGS)/5_1_antennas.log
 
 $(RESULTS)/5_2_route.odb: $(DROUTE_STAMP) $(RESULTS)/5_1_grt.odb
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 $(FINAL)/6_final.odb: $(FINISH_STAMP) $(RESULTS)/5_2_route.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log

@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 # router's own layer options stop it with DRT-0509)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1-met5 0.20
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.10
 
 # ----------------------------------------------------------------------------
 # Scan link hold

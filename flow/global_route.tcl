@@ -10,10 +10,13 @@ source flow/load.tcl
 # Layers
 # ----------------------------------------------------------------------------
 
-# The SRAMs cover 58% of the die and block met1 to met4, so the router
-# keeps the stock reserve of 20% on every layer. With 45% on met1 and 35% on
-# met2 it had not removed the overflow after 30 rounds.
-set_global_routing_layer_adjustment met1-met5 0.20
+# met1 carries the rails and every pin's access, so the router keeps more
+# of it, and of met2, for the detailed router. With the stock 20% on every
+# layer met1 took 40% of the wire and most of the detailed router's shorts.
+# More than this (45% and 35%) overflowed around the SRAMs.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.10
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

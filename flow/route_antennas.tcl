@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # The same layers and reserve as the global route
-set_global_routing_layer_adjustment met1-met5 0.20
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
