@@ -52,6 +52,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 6.0
 export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 
+# Register arrays keep their RTL names (flow/synth_keep_names.tcl)
+export SYNTH_CANONICALIZE_TCL = $(CURDIR)/flow/synth_keep_names.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
