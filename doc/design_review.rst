@@ -101,4 +101,12 @@ IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM vie
                 synthesis to the tree, the rows reached
                 71%, and the strips beside the FFT store
                 overflowed (run R08).
+IM-09  serious  Synthesis widened small register arrays    A synthesis hook maps each array to           sign-off rtl check: passes on the  open
+                (u_sss.accumulator, 8 words of 25 bits,    flip-flops word by word before the memory     trial netlist (7 of 7 items); the
+                became 4 of 50), so netlist registers took passes run (flow/synth_keep_names.tcl).       routed design still has the old
+                the names of other RTL registers and the                                                 netlist (R12)
+                sign-off comparison with the RTL found 74
+                registers that differ, while equivalence
+                with the synthesized netlist and the bench
+                on both netlists pass.
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -71,6 +71,29 @@ the sign-off bench does not set the design's parameters. It passes, so lags
 above 15 are dropped in RTL as in the model (DR-11). Run at LAGS = 4, the
 same case fails on the ID register's LAGS field, as it should.
 
+The logic checks of sign-off were run on R11's global-route database, whose
+netlist is the one that R12 routes, with a copy of the configuration that
+names that database (``signoff run --only
+size,structure,crossings,equiv,rtl,gatesim``). The results are given in the
+following table.
+
+=========== ======================================================= =========
+Check       Result                                                  Time (s)
+=========== ======================================================= =========
+size        PASS, 70,105 cells                                      35
+structure   PASS, 7 of 7 items                                      54
+crossings   PASS, 11 of 11 items                                    115
+equiv       PASS, 6 of 6 items, scan_en held at 0                   181
+gatesim     PASS, 20 of 20 items (synthesized and placed netlists)  1,244
+rtl         FAIL, 74 registers differ (IM-09)                       2,678
+=========== ======================================================= =========
+
+The rtl check's 74 registers are all in ``u_sss.accumulator``, whose eight
+words synthesis had widened into four. With the synthesis hook of IM-09
+the same check passes all 7 items in 2,333 s, on a database that holds only
+the new synthesized netlist. Its note says that 60 of 34,399 compare points
+rest on 20,000 random cycles instead of a proof.
+
 4. Own checks
 =============
 
@@ -125,6 +148,8 @@ check-clock         FAIL, insertion 4.895 ns and skew 1.283 ns               clo
 check-eco           PASS, loop stage slack 2.68 ns or more, every hook       global-route database (R08)
 check-eco           FAIL, engine 0 has 826 um2 of free rows (900 needed);    global-route database (R09)
                     loop stage slack 1.73, 2.45 and 2.57 ns, every hook
+check-eco           PASS, loop stage slack 2.408, 2.303 and 2.457 ns, free   global-route database (R12)
+                    rows 952, 956 and 966 um2, every hook
 =================== ======================================================== ===========================
 
 Every ``-broken`` target has been run and passed, so each check was seen to

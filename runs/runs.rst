@@ -28,4 +28,5 @@ R08   bad4109    global route     -0.066     -11.0      -0.429    1,603      -  
 R09   ea2eeaf    detailed route   -0.223     -4.1       -0.069    40         -     667,967      r09_first_route
 R10   a4fb6d2    global route     -1.745     -          -0.326    1,979      -     667,967      r10_route_reserve
 R11   292a83f    global route     -0.035     -          0.043     23         -     667,967      r11_place_density
+R12   e7591c7    detailed route   -0.226     -1.3       -0.022    22         528   667,967      r12_first_signoff
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

@@ -5,6 +5,9 @@
 include = ["signoff/ssb_search.limits.toml", "signoff/ssb_search.sources.toml"]
 design  = "design.json"
 
+# 70,000 cells and eight SRAMs on 3.8 mm2: every tool gets twice its time
+patience = 2
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------

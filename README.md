@@ -20,21 +20,25 @@ trees, global route, antenna repair, detailed route, fill and stream-out,
 and `make signoff` runs it with the sign-off command and the project's own
 checks.
 
-The first routed pass (R09, commits ff7d7b4 to ea2eeaf) fixed the cause of
-R08's overflow: a design-wide 0.5 ns slew limit had put 6,900 buffers and
-164,000 um2 into placement. With the library's limit the rows hold 57% after
-scan and 59% after the tree (71% in R08), global route leaves 40 edges of
-overflow (1,603 in R08), and setup with global-route parasitics is -0.223 ns
-after antenna repair. Detailed route is slow to converge: its first four
-rounds left 127,545, 93,294, 89,222 and 23,693 violations, most of them met1
-shorts in the densest rows, in three hours, and it had not finished when
-these figures were written, so no GDS and no whole `signoff run` exist yet.
-R11 (commit 292a83f, on the main line since 764afe5) places with a density
-target of 0.62 instead of 0.70 and gives better figures through global
-route; its first detailed round was no better than R09's at 70% (53,129
-violations against 56,665). The clock tree still misses
-its insertion and skew limits. Each figure below names the run and commit
-that made it.
+Run R12 (commit e7591c7) keeps 30% of met1 and 25% of met2 for the detailed
+router at global route, against the stock 20%. Global route leaves 22 edges
+of overflow, setup is -0.226 ns and hold -0.022 ns with global-route
+parasitics after antenna repair, and the detailed router's first rounds
+left 107,063, 77,009, 73,813 and 17,675 violations, against R09's 127,545,
+93,294, 89,222 and 23,693, in two thirds of the time. Round 8 left 631
+violations in a few crowded squares beside lane 1, the peak sorter and the
+combiner, each round taking about 8 minutes. Round 9 left 528. The run was cut off in round 10 by the end of
+its session, so R12 has no GDS and no sign-off run.
+
+Sign-off's RTL comparison, run on the global-route database of the same
+netlist, found 74 registers whose next state differs from the RTL. The
+cause is a naming one (IM-09): synthesis widened the SSS unit's eight
+25-bit sums into four of 50 bits, so the flip-flops took other registers'
+names. The bench passes on both netlists and equivalence with the
+synthesized netlist passes. Commit 57abc7b maps register arrays to
+flip-flops word by word before synthesis; on that netlist the RTL
+comparison passes all 7 items. The routed design of R12 still has the old
+netlist, so the next pass starts from synthesis.
 
 ## RTL freeze
 
@@ -49,8 +53,8 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.223 ns, TNS -4.1 ns with global-route parasitics after antenna repair; R11 -0.224 ns, TNS -1.9 ns | R09, ea2eeaf; R11, 292a83f |
-| Hold | no violation at ff, -40 C | -0.069 ns after antenna repair, 29 scan links given a delay cell before detailed route; R11 -0.040 ns | R09, ea2eeaf; R11, 292a83f |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.226 ns, TNS -1.3 ns with global-route parasitics after antenna repair | R12, e7591c7 |
+| Hold | no violation at ff, -40 C | -0.022 ns with global-route parasitics after antenna repair; no scan link needed a delay cell before detailed route | R12, e7591c7 |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | sign-off function checks, a9ccccc |
 | Cells | about 36,000 (ceiling 72,000) | 70,105 standard cells and 8 SRAMs; signoff size check passes | synthesis of R09, ff7d7b4 |
 | Outline | rectangle 1.5:1, 44% starting utilization | core 2,356.1 x 1,569.4 um, 1.501:1, 44.08%; die 2,375.4 x 1,591.2 um | R07, e8fc19e |
@@ -59,9 +63,9 @@ RTL change needs a reason from a report, a review or a failing test.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function checks, a9ccccc |
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched netlist | R09, ff7d7b4 (CI of 3214386) |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
-| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | loop stage slack 1.73, 2.45 and 2.57 ns, every hook present; free rows 826, 966 and 966 um2, engine 0 under the check's 900 | R09, ea2eeaf |
-| Global route | no overflow | 40 edges; 23 in R11 | R09, ff7d7b4; R11, 292a83f |
-| Detailed route | no violation | 127,545, 93,294, 89,222 and 23,693 violations after rounds 0 to 3, still running; R11's round 0 had 53,129 at 70%, against R09's 56,665 | R09, a594e27; R11, 292a83f |
+| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | check-eco passes at global route: loop stage slack 2.408, 2.303 and 2.457 ns, free rows 952, 956 and 966 um2, every hook present | R12, e7591c7 |
+| Global route | no overflow | 22 edges (19 on met3) | R12, e7591c7 |
+| Detailed route | no violation | 528 violations after round 9; the run was cut off in round 10 | R12, e7591c7 |
 | IR drop | at most 3% per rail | not yet run | |
 
 ## Size
@@ -88,19 +92,13 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Detailed route (R09) converges slowly: 127,545 violations after its first
-  round, 93,294, 89,222 and 23,693 after the next three, mostly met1
-  shorts. Of 571 squares of 50 um, 116 are over 75% full after scan, up to
-  93% beside the front-end pins and the FFT store, while the rows average
-  57%. R11 (commit 292a83f, on the main line since 764afe5) places with a
-  density target of 0.62 instead of 0.70: the densest square falls to 87%,
-  global route leaves 23 edges, and setup after global-route repair is
-  -0.035 ns; its first detailed round was no better than R09's at 70%
-  (53,129 violations against 56,665), so the shorts are not only the
-  densest squares' doing. More reserve on met1 and met2 at global route (R10) overflowed
-  1,979 edges and was reverted.
-- No GDS, no whole `signoff run`, no IR-drop figure and no own checks on a
-  routed database yet; ECO readiness is shown at global route (R08) only.
+- Detailed route is not clean and no GDS exists: R12 left 528 violations
+  after round 9 when it was cut off. No whole sign-off run, IR drop check
+  or own check on a routed database has been made. R13 runs from synthesis
+  with the register-name fix, soft blockages at the FFT store's corners and
+  eight router rounds.
+- The RTL comparison of sign-off fails on register names (IM-09). The fix
+  is in synthesis, so it needs a pass from synthesis onwards.
 - Clock insertion 4.895 ns and skew 1.283 ns against 3.5 and 0.7 ns (R09,
   DR-08). Each clkbuf_16 level takes about 0.5 ns at the slow corner, and
   the latest registers sit eight levels below the pin: the gate feed, two
@@ -109,19 +107,19 @@ planned because of their multipliers with two register stages each.
   needs the gated branches as shallow as the ungated ones, for example
   clock gates cloned to the leaf clusters, which the sign-off equivalence
   check must accept.
-- Setup with global-route parasitics is -0.223 ns after antenna repair (TNS
-  -4.1 ns), hold -0.069 ns; detailed route and its extraction decide both.
-- check-eco on R09's global-route database finds 826 um2 of free rows
-  beside combiner engine 0 against the 900 um2 it asks (about 1,000 um2
-  planned); engines 1 and 2 keep 966 um2, and every loop stage has 1.73 ns
-  or more. Where five of engine 0's reserve cells went is not yet traced.
+- Setup with global-route parasitics is -0.226 ns after antenna repair (TNS
+  -1.3 ns), hold -0.022 ns (R12); extraction of the routed design decides
+  both.
 - IM-05 is fixed in the constraints (R09) but not yet seen in sign-off's
-  hold check; IM-07's scan-link delay cells ran in R09 (29 pins) and are not
+  hold check; IM-07's scan-link delay cells are not needed in R12 and not
   yet judged on routed timing.
 - Seven mutant survivors are judged unobservable from the RTL, which is not
   a proof (doc/verification.rst). IM-02 has no test that fails without its
   fix.
 - The size is about twice the planned 36,000 cells (see above).
+- `make signoff` has not yet run from a clean checkout: R12 took the
+  databases up to the clock tree from R11, whose stages have the same
+  content stamps.
 - CI takes about 55 minutes, against an aim of 20: global placement alone
   takes about 30. `.ci/run` on a clean clone of 3214386 with an empty HOME
   passed in 55 minutes (3,320 s).
