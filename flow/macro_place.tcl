@@ -145,6 +145,17 @@ set channel_ux [expr {$east_bank_x + $column_channel}]
 create_blockage -soft -region [list $channel_lx [expr {$north_bank_y - $column_channel}] $channel_ux $north_bank_y]
 create_blockage -soft -region [list $channel_lx $band_ly $channel_ux [expr {$band_ly + $column_channel}]]
 
+# Corners of the FFT store, where the nets that pass the store turn and the
+# detailed router of R12 left most of its markers: a square beyond each
+# corner of the halo keeps the placer's cells out of the turns
+set corner 40.0
+set fft_ux [expr {$fft_x + $fft_width}]
+set fft_uy [expr {$fft_y + $fft_height}]
+foreach {x y} [list $fft_x $fft_y $fft_ux $fft_y $fft_x $fft_uy $fft_ux $fft_uy] {
+  create_blockage -soft -region [list [expr {$x - $halo_x - $corner}] [expr {$y - $halo_y - $corner}] \
+                                      [expr {$x + $halo_x + $corner}] [expr {$y + $halo_y + $corner}]]
+}
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
