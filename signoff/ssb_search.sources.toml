@@ -133,63 +133,63 @@ sources.VDD = [
   ["met5", 0.800, 935.680],
   ["met5", 0.800, 962.880],
   ["met5", 0.800, 990.080],
-  ["met5", 2374.640, 1017.280],
-  ["met5", 2374.640, 1044.480],
-  ["met5", 2374.640, 1071.680],
-  ["met5", 2374.640, 1098.880],
-  ["met5", 2374.640, 1126.080],
-  ["met5", 2374.640, 1153.280],
-  ["met5", 2374.640, 1180.480],
-  ["met5", 2374.640, 119.680],
-  ["met5", 2374.640, 1207.680],
-  ["met5", 2374.640, 1234.880],
-  ["met5", 2374.640, 1262.080],
-  ["met5", 2374.640, 1289.280],
-  ["met5", 2374.640, 1316.480],
-  ["met5", 2374.640, 1343.680],
-  ["met5", 2374.640, 1370.880],
-  ["met5", 2374.640, 1398.080],
-  ["met5", 2374.640, 1425.280],
-  ["met5", 2374.640, 1452.480],
-  ["met5", 2374.640, 146.880],
-  ["met5", 2374.640, 1479.680],
-  ["met5", 2374.640, 1506.880],
-  ["met5", 2374.640, 1534.080],
-  ["met5", 2374.640, 1561.280],
-  ["met5", 2374.640, 174.080],
-  ["met5", 2374.640, 201.280],
-  ["met5", 2374.640, 228.480],
-  ["met5", 2374.640, 255.680],
-  ["met5", 2374.640, 282.880],
-  ["met5", 2374.640, 310.080],
-  ["met5", 2374.640, 337.280],
-  ["met5", 2374.640, 364.480],
-  ["met5", 2374.640, 38.080],
-  ["met5", 2374.640, 391.680],
-  ["met5", 2374.640, 418.880],
-  ["met5", 2374.640, 446.080],
-  ["met5", 2374.640, 473.280],
-  ["met5", 2374.640, 500.480],
-  ["met5", 2374.640, 527.680],
-  ["met5", 2374.640, 554.880],
-  ["met5", 2374.640, 582.080],
-  ["met5", 2374.640, 609.280],
-  ["met5", 2374.640, 636.480],
-  ["met5", 2374.640, 65.280],
-  ["met5", 2374.640, 663.680],
-  ["met5", 2374.640, 690.880],
-  ["met5", 2374.640, 718.080],
-  ["met5", 2374.640, 745.280],
-  ["met5", 2374.640, 772.480],
-  ["met5", 2374.640, 799.680],
-  ["met5", 2374.640, 826.880],
-  ["met5", 2374.640, 854.080],
-  ["met5", 2374.640, 881.280],
-  ["met5", 2374.640, 908.480],
-  ["met5", 2374.640, 92.480],
-  ["met5", 2374.640, 935.680],
-  ["met5", 2374.640, 962.880],
-  ["met5", 2374.640, 990.080],
+  ["met5", 2374.180, 1017.280],
+  ["met5", 2374.180, 1044.480],
+  ["met5", 2374.180, 1071.680],
+  ["met5", 2374.180, 1098.880],
+  ["met5", 2374.180, 1126.080],
+  ["met5", 2374.180, 1153.280],
+  ["met5", 2374.180, 1180.480],
+  ["met5", 2374.180, 119.680],
+  ["met5", 2374.180, 1207.680],
+  ["met5", 2374.180, 1234.880],
+  ["met5", 2374.180, 1262.080],
+  ["met5", 2374.180, 1289.280],
+  ["met5", 2374.180, 1316.480],
+  ["met5", 2374.180, 1343.680],
+  ["met5", 2374.180, 1370.880],
+  ["met5", 2374.180, 1398.080],
+  ["met5", 2374.180, 1425.280],
+  ["met5", 2374.180, 1452.480],
+  ["met5", 2374.180, 146.880],
+  ["met5", 2374.180, 1479.680],
+  ["met5", 2374.180, 1506.880],
+  ["met5", 2374.180, 1534.080],
+  ["met5", 2374.180, 1561.280],
+  ["met5", 2374.180, 174.080],
+  ["met5", 2374.180, 201.280],
+  ["met5", 2374.180, 228.480],
+  ["met5", 2374.180, 255.680],
+  ["met5", 2374.180, 282.880],
+  ["met5", 2374.180, 310.080],
+  ["met5", 2374.180, 337.280],
+  ["met5", 2374.180, 364.480],
+  ["met5", 2374.180, 38.080],
+  ["met5", 2374.180, 391.680],
+  ["met5", 2374.180, 418.880],
+  ["met5", 2374.180, 446.080],
+  ["met5", 2374.180, 473.280],
+  ["met5", 2374.180, 500.480],
+  ["met5", 2374.180, 527.680],
+  ["met5", 2374.180, 554.880],
+  ["met5", 2374.180, 582.080],
+  ["met5", 2374.180, 609.280],
+  ["met5", 2374.180, 636.480],
+  ["met5", 2374.180, 65.280],
+  ["met5", 2374.180, 663.680],
+  ["met5", 2374.180, 690.880],
+  ["met5", 2374.180, 718.080],
+  ["met5", 2374.180, 745.280],
+  ["met5", 2374.180, 772.480],
+  ["met5", 2374.180, 799.680],
+  ["met5", 2374.180, 826.880],
+  ["met5", 2374.180, 854.080],
+  ["met5", 2374.180, 881.280],
+  ["met5", 2374.180, 908.480],
+  ["met5", 2374.180, 92.480],
+  ["met5", 2374.180, 935.680],
+  ["met5", 2374.180, 962.880],
+  ["met5", 2374.180, 990.080],
 ]
 sources.VSS = [
   ["met4", 1407.370, 0.800],
@@ -324,62 +324,62 @@ sources.VSS = [
   ["met5", 0.800, 922.080],
   ["met5", 0.800, 949.280],
   ["met5", 0.800, 976.480],
-  ["met5", 2374.640, 1003.680],
-  ["met5", 2374.640, 1030.880],
-  ["met5", 2374.640, 1058.080],
-  ["met5", 2374.640, 106.080],
-  ["met5", 2374.640, 1085.280],
-  ["met5", 2374.640, 1112.480],
-  ["met5", 2374.640, 1139.680],
-  ["met5", 2374.640, 1166.880],
-  ["met5", 2374.640, 1194.080],
-  ["met5", 2374.640, 1221.280],
-  ["met5", 2374.640, 1248.480],
-  ["met5", 2374.640, 1275.680],
-  ["met5", 2374.640, 1302.880],
-  ["met5", 2374.640, 133.280],
-  ["met5", 2374.640, 1330.080],
-  ["met5", 2374.640, 1357.280],
-  ["met5", 2374.640, 1384.480],
-  ["met5", 2374.640, 1411.680],
-  ["met5", 2374.640, 1438.880],
-  ["met5", 2374.640, 1466.080],
-  ["met5", 2374.640, 1493.280],
-  ["met5", 2374.640, 1520.480],
-  ["met5", 2374.640, 1547.680],
-  ["met5", 2374.640, 1574.880],
-  ["met5", 2374.640, 160.480],
-  ["met5", 2374.640, 187.680],
-  ["met5", 2374.640, 214.880],
-  ["met5", 2374.640, 24.480],
-  ["met5", 2374.640, 242.080],
-  ["met5", 2374.640, 269.280],
-  ["met5", 2374.640, 296.480],
-  ["met5", 2374.640, 323.680],
-  ["met5", 2374.640, 350.880],
-  ["met5", 2374.640, 378.080],
-  ["met5", 2374.640, 405.280],
-  ["met5", 2374.640, 432.480],
-  ["met5", 2374.640, 459.680],
-  ["met5", 2374.640, 486.880],
-  ["met5", 2374.640, 51.680],
-  ["met5", 2374.640, 514.080],
-  ["met5", 2374.640, 541.280],
-  ["met5", 2374.640, 568.480],
-  ["met5", 2374.640, 595.680],
-  ["met5", 2374.640, 622.880],
-  ["met5", 2374.640, 650.080],
-  ["met5", 2374.640, 677.280],
-  ["met5", 2374.640, 704.480],
-  ["met5", 2374.640, 731.680],
-  ["met5", 2374.640, 758.880],
-  ["met5", 2374.640, 78.880],
-  ["met5", 2374.640, 786.080],
-  ["met5", 2374.640, 813.280],
-  ["met5", 2374.640, 840.480],
-  ["met5", 2374.640, 867.680],
-  ["met5", 2374.640, 894.880],
-  ["met5", 2374.640, 922.080],
-  ["met5", 2374.640, 949.280],
-  ["met5", 2374.640, 976.480],
+  ["met5", 2374.180, 1003.680],
+  ["met5", 2374.180, 1030.880],
+  ["met5", 2374.180, 1058.080],
+  ["met5", 2374.180, 106.080],
+  ["met5", 2374.180, 1085.280],
+  ["met5", 2374.180, 1112.480],
+  ["met5", 2374.180, 1139.680],
+  ["met5", 2374.180, 1166.880],
+  ["met5", 2374.180, 1194.080],
+  ["met5", 2374.180, 1221.280],
+  ["met5", 2374.180, 1248.480],
+  ["met5", 2374.180, 1275.680],
+  ["met5", 2374.180, 1302.880],
+  ["met5", 2374.180, 133.280],
+  ["met5", 2374.180, 1330.080],
+  ["met5", 2374.180, 1357.280],
+  ["met5", 2374.180, 1384.480],
+  ["met5", 2374.180, 1411.680],
+  ["met5", 2374.180, 1438.880],
+  ["met5", 2374.180, 1466.080],
+  ["met5", 2374.180, 1493.280],
+  ["met5", 2374.180, 1520.480],
+  ["met5", 2374.180, 1547.680],
+  ["met5", 2374.180, 1574.880],
+  ["met5", 2374.180, 160.480],
+  ["met5", 2374.180, 187.680],
+  ["met5", 2374.180, 214.880],
+  ["met5", 2374.180, 24.480],
+  ["met5", 2374.180, 242.080],
+  ["met5", 2374.180, 269.280],
+  ["met5", 2374.180, 296.480],
+  ["met5", 2374.180, 323.680],
+  ["met5", 2374.180, 350.880],
+  ["met5", 2374.180, 378.080],
+  ["met5", 2374.180, 405.280],
+  ["met5", 2374.180, 432.480],
+  ["met5", 2374.180, 459.680],
+  ["met5", 2374.180, 486.880],
+  ["met5", 2374.180, 51.680],
+  ["met5", 2374.180, 514.080],
+  ["met5", 2374.180, 541.280],
+  ["met5", 2374.180, 568.480],
+  ["met5", 2374.180, 595.680],
+  ["met5", 2374.180, 622.880],
+  ["met5", 2374.180, 650.080],
+  ["met5", 2374.180, 677.280],
+  ["met5", 2374.180, 704.480],
+  ["met5", 2374.180, 731.680],
+  ["met5", 2374.180, 758.880],
+  ["met5", 2374.180, 78.880],
+  ["met5", 2374.180, 786.080],
+  ["met5", 2374.180, 813.280],
+  ["met5", 2374.180, 840.480],
+  ["met5", 2374.180, 867.680],
+  ["met5", 2374.180, 894.880],
+  ["met5", 2374.180, 922.080],
+  ["met5", 2374.180, 949.280],
+  ["met5", 2374.180, 976.480],
 ]
