@@ -239,7 +239,7 @@ SIGNOFF_OUT := build/signoff/ssb_search
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-signoff: $(FINAL)/6_final.gds
+signoff: $(FINAL)/6_final.gds signoff/ssb_search.sources.toml
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
