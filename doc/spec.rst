@@ -581,12 +581,28 @@ fed at the strap ends on all four edges.
 the trunk, about 1 mm with double width and spacing, to the root at the west
 mouth of gap 1. A second trunk cell at the north end of the trunk channel
 added a level of 0.42 ns and was taken out.
-Three clkbuf_16 cells there drive three trees: the ungated registers, the
-SRAM clock pins, and the eight clock gates. With one tree for all sinks, the
-tree builder put the gates and SRAMs on an early branch of their own, and the
-gated registers came out more than 1 ns after the rest. After the trees are
-built, delay buffers ahead of the SRAM and gate branches bring each branch's
-mean arrival to within 0.15 ns before that of the ungated registers.
+
+Below the trunk every clock pin sits behind four tree cells, as the
+following table shows. The root is four clkbuf_16 side by side, and the 26
+branch cells stand beside them, so that the root nets stay short and each
+branch carries the wire out to its own clusters. Each clock gate is cloned
+into the leaves of its own registers, with the gate's GATE and SCE nets, so
+that a gated register is as deep as a free-running one.
+
+========== =================== ============================================
+Level      Cell                Drives
+========== =================== ============================================
+Root       4 x clkbuf_16       26 branch cells
+Branch     clkbuf_16           4 clusters, up to 2 mm away
+Cluster    clkbuf_16           8 leaves within 500 um
+Leaf       clkbuf_16           up to 32 free-running registers within 150 um
+Leaf       sdlclkp_4 (clone)   up to 10 gated registers within 150 um
+Leaf       clkbuf_8            one SRAM clock pin
+========== =================== ============================================
+
+Leaves with few registers are stepped down to a smaller cell. Clusters near
+the root get up to four clkbuf_2 delay cells ahead of them, so that they
+start within about 0.3 ns of the latest pin.
 
 The tree must keep insertion delay within 3.5 ns and skew within 0.7 ns at
 the slow corner, counting the SRAM clock pins. ``hclk`` drives a small tree in

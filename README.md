@@ -62,7 +62,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Coverage | 90% lines and branches | 99.4% and 99.3% | sign-off function checks, a9ccccc |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function checks, a9ccccc |
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched netlist | R09, ff7d7b4 (CI of 3214386) |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 4.895 ns and 1.283 ns with placement parasitics | R09, 8d64e0c |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.154 ns and 0.477 ns with placement parasitics; 3.275 ns and 0.665 ns with global-route parasitics | clock tree study |
 | ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | check-eco passes at global route: loop stage slack 2.408, 2.303 and 2.457 ns, free rows 952, 956 and 966 um2, every hook present | R12, e7591c7 |
 | Global route | no overflow | 22 edges (19 on met3) | R12, e7591c7 |
 | Detailed route | no violation | 528 violations after round 9; the run was cut off in round 10 | R12, e7591c7 |
@@ -99,14 +99,11 @@ planned because of their multipliers with two register stages each.
   eight router rounds.
 - The RTL comparison of sign-off fails on register names (IM-09). The fix
   is in synthesis, so it needs a pass from synthesis onwards.
-- Clock insertion 4.895 ns and skew 1.283 ns against 3.5 and 0.7 ns (R09,
-  DR-08). Each clkbuf_16 level takes about 0.5 ns at the slow corner, and
-  the latest registers sit eight levels below the pin: the gate feed, two
-  levels to the eight clock gates, the gate and three levels below it.
-  Taking out the second trunk cell saved only 0.06 ns. Meeting the limit
-  needs the gated branches as shallow as the ungated ones, for example
-  clock gates cloned to the leaf clusters, which the sign-off equivalence
-  check must accept.
+- Clock insertion and skew are met with placement parasitics (3.154 and
+  0.477 ns, clock tree study), with four tree levels below the trunk and
+  each clock gate cloned into its leaves. With global-route parasitics the
+  skew was 0.665 to 0.849 ns across the variants tried, so the routed tree
+  may need balancing again (DR-08).
 - Setup with global-route parasitics is -0.226 ns after antenna repair (TNS
   -1.3 ns), hold -0.022 ns (R12); extraction of the routed design decides
   both.
