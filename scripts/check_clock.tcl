@@ -62,6 +62,7 @@ proc clock_network {port} {
   set buffers 0
   set gates 0
   set sinks 0
+  set diodes 0
   set widest 0
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
@@ -74,7 +75,10 @@ proc clock_network {port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|dlygate|dlymetal)} $master]} {
+      # Diodes from antenna repair load the routed tree but take no clock
+      if {[regexp {__diode} $master]} {
+        incr diodes
+      } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv|dlygate|dlymetal)} $master]} {
         incr buffers
       } elseif {[regexp {__s?dlclkp} $master]} {
         incr gates
@@ -91,14 +95,14 @@ proc clock_network {port} {
     }
     set widest [expr {max($widest, $loads)}]
   }
-  return [list $buffers $gates $sinks $widest]
+  return [list $buffers $gates $sinks $widest $diodes]
 }
 
 set network_sinks [dict create]
 foreach port {clk hclk} {
-  lassign [clock_network $port] buffers gates sinks widest
+  lassign [clock_network $port] buffers gates sinks widest diodes
   dict set network_sinks $port $sinks
-  set detail "$buffers buffers, $gates clock gates, $sinks sinks, at most $widest sinks on one net"
+  set detail "$buffers buffers, $gates clock gates, $sinks sinks, at most $widest sinks on one net, $diodes antenna diodes"
   if {$buffers == 0} {
     fail "$port has no clock tree: $detail"
   } else {
