@@ -13,7 +13,7 @@ The plan was reviewed before design work from the requirements and the plan
 alone, and again later from the same documents. Each finding that held is
 listed in the following table with the test or run that covers it. The state
 column says whether that test or run has passed on the current design
-(commit 73965db for the bench runs, runs R07 and R08 for the layout), has
+(commit 73965db for the bench runs, run R13 for the layout), has
 failed, or has not been run yet (open).
 
 ====== ======== ========================================== ============================================= ================================== ==========
@@ -40,7 +40,11 @@ DR-06  serious  The band holds the logic only at 74 to 84  Channels take logic e
 DR-07  serious  The outline fits the macros only at the    Narrower channels, stated minimum cell area,  floorplan run on the first         passed
                 estimated cell area.                       checked at the first synthesis.               synthesized netlist
 DR-08  serious  A clock root at the band centre breaks the Root at the west mouth of gap 1, met5 trunk   clock tree run, insertion and      failed
-                3.5 ns insertion limit.                    with clkbuf_16 about every 800 um.            skew over every flop and macro
+                3.5 ns insertion limit.                    with clkbuf_16 about every 800 um; four tree  skew over every flop and macro
+                                                           levels below it with the clock gates cloned   (R13 routed: 5.101 and 1.390 ns;
+                                                           into the leaves (commit 6c8f2d7).             rebuilt tree 3.154 and 0.477 ns
+                                                                                                         with placement parasitics, not
+                                                                                                         yet routed)
 DR-09  serious  The AHB-Lite channel is over-full.         20 um bank channel, AHB-Lite mouth of 90 um   pin placement and global-route     passed
                                                            or more, u_met2's south port through the      overflow in that channel
                                                            east channel with an extra register stage.
@@ -83,14 +87,15 @@ IM-03  serious  scan_en, timed on both clocks, gave paths  The flow reads the fu
                 its 10,900 loads on a 60 ns line.          enable's tree by position.
 IM-04  serious  A chain that ended on hresetn_sampled put  Crossing sources start their chains.          stitched placement timing (R07)    passed
                 the crossing bound on scan_out[15].
-IM-05  serious  The crossing exceptions from the held      Limit them to the other clock (-to the        sign-off hold check on the scan    open
+IM-05  serious  The crossing exceptions from the held      Limit them to the other clock (-to the        sign-off hold check on the scan    passed
                 request registers, bus_rdata and           receiving clock), from run R09.               links of the first routed run
+                                                                                                         (R13: no scan link misses)
                 hresetn_sampled also cover their scan
                 links, which then get no hold check.
 IM-06  serious  One tree for all sinks put the clock gates Separate register, SRAM and gate branches     clock check (R07: branches within  passed
                 and SRAMs on an early branch, and gated    from the root, SRAM branch delayed to the     0.1 ns), but the whole tree fails
                 registers came out over 1 ns late.         registers' mean.                              DR-08
-IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     open
+IM-07  serious  Hold repair leaves scan data pins failing  A delay cell in front of each such pin.       routed hold at the fast corner     passed
                 by up to 0.43 ns, since a buffer at the
                 driver would slow the functional path.
 IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM views hold address and      cell area and row density after    passed
@@ -101,10 +106,10 @@ IM-08  serious  A design-wide 0.5 ns slew limit, meant     The run-time SRAM vie
                 synthesis to the tree, the rows reached
                 71%, and the strips beside the FFT store
                 overflowed (run R08).
-IM-09  serious  Synthesis widened small register arrays    A synthesis hook maps each array to           sign-off rtl check: passes on the  open
-                (u_sss.accumulator, 8 words of 25 bits,    flip-flops word by word before the memory     trial netlist (7 of 7 items); the
-                became 4 of 50), so netlist registers took passes run (flow/synth_keep_names.tcl).       routed design still has the old
-                the names of other RTL registers and the                                                 netlist (R12)
+IM-09  serious  Synthesis widened small register arrays    A synthesis hook maps each array to           sign-off rtl check on the final    passed
+                (u_sss.accumulator, 8 words of 25 bits,    flip-flops word by word before the memory     netlist of R13: 7 of 7 items
+                became 4 of 50), so netlist registers took passes run (flow/synth_keep_names.tcl).
+                the names of other RTL registers and the
                 sign-off comparison with the RTL found 74
                 registers that differ, while equivalence
                 with the synthesized netlist and the bench

@@ -88,7 +88,13 @@ gatesim     PASS, 20 of 20 items (synthesized and placed netlists)  1,244
 rtl         FAIL, 74 registers differ (IM-09)                       2,678
 =========== ======================================================= =========
 
-The rtl check's 74 registers are all in ``u_sss.accumulator``, whose eight
+The whole sign-off run of R13 (commit 2f5a9a0, from a clean checkout)
+passed every logic check on the final netlist: size (15 s), structure
+(40 s), crossings (90 s), equiv (128 s), gatesim (20 of 20 items, 282 s)
+and rtl (7 of 7 items, 1,051 s). The notes of rtl are those of the trial
+below.
+
+The rtl check's 74 registers in R11 are all in ``u_sss.accumulator``, whose eight
 words synthesis had widened into four. With the synthesis hook of IM-09
 the same check passes all 7 items in 2,333 s, on a database that holds only
 the new synthesized netlist. Its note says that 60 of 34,399 compare points
@@ -130,8 +136,8 @@ check-eco           1.5 ns of setup slack into each combiner         slack deman
                     STATUS clear decode and free bit 6
 =================== ================================================ ========================================
 
-The results so far are listed in the following table. No check has yet run
-on a routed database.
+The results so far are listed in the following table. Run R13 is the first
+on a routed database, through ``make signoff`` from a clean checkout.
 
 =================== ======================================================== ===========================
 Target              Result                                                   Input
@@ -150,6 +156,16 @@ check-eco           FAIL, engine 0 has 826 um2 of free rows (900 needed);    glo
                     loop stage slack 1.73, 2.45 and 2.57 ns, every hook
 check-eco           PASS, loop stage slack 2.408, 2.303 and 2.457 ns, free   global-route database (R12)
                     rows 952, 956 and 966 um2, every hook
+check-scan          PASS, 16 chains, 10,894 flops, 718 to 719 and 111        final netlist (R13)
+check-xprop         PASS, outputs known for 40 hclk cycles, 6 reads known    RTL (R13)
+check-cells         PASS, 70,187 standard cells and 8 SRAMs                  synthesized netlist (R13)
+check-outline       PASS, core 1.501 and die 1.493, 143 pins on their sides  final database (R13)
+check-utilization   PASS, 44.08%                                             floorplan (R13)
+check-clock         FAIL, 59 antenna diodes counted as sinks, insertion      final database, global-route
+                    4.743 ns and skew 1.195 ns                               parasitics (R13)
+check-clock         FAIL, insertion 5.101 ns and skew 1.390 ns, diodes       final database, slow SPEF
+                    counted as loads (commit 9146d5d)                        from sign-off (R13)
+check-eco           PASS, every item                                         final database (R13)
 =================== ======================================================== ===========================
 
 Every ``-broken`` target has been run and passed, so each check was seen to
@@ -158,10 +174,13 @@ fail on its damaged input.
 5. Surviving mutants
 ====================
 
-Seven mutants survive in that run. Each is listed in the following table
-with the reason. A survivor that changes no value the ports can show is said
-to be unobservable. All seven were judged so by reading the RTL, which is not
-a proof. Two earlier survivors were answered by better tests: a trajectory
+Six mutants survive in the whole sign-off run of R13 (commit 2f5a9a0),
+whose draw numbers the mutants differently from the CI run above. Each is
+listed in the following table with the reason. A survivor that changes no
+value the ports can show is said to be unobservable. All six were judged so
+by reading the RTL, which is not a proof. The seventh survivor of the CI
+run (mutant 5, the capture buffer write address without reset) is not in
+R13's draw. Two earlier survivors were answered by better tests: a trajectory
 rate bit loading on another trajectory's write (the registers run now reads
 every trajectory field back after each later write) and the bridge's test-mode
 reset input stuck at 0 (the ahb run now accesses the registers with
@@ -171,12 +190,10 @@ of its mutant. None of the survivors was answered by a change of the design.
 ======== ====================================================== ==========================================
 Mutant   Change                                                 Reason
 ======== ====================================================== ==========================================
-5        capture buffer write address without reset             no write is enabled before the address
-                                                                is loaded
 6        buffer bank chip select stuck active                   extra reads whose data no unit takes
 13       FFT store output register loading every cycle          the SSS unit takes the data only for
                                                                 its own reads
-22       sequencer multiplier step 0 decode inverted for        R and F0 then load at step 1, from the
+23       sequencer multiplier step 0 decode inverted for        R and F0 then load at step 1, from the
          par_rate                                               same trajectory read, well before step 10
                                                                 uses them
 91       sequencer step counter bit 2 cleared on search start   the setup state clears the whole counter

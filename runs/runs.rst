@@ -29,4 +29,6 @@ R09   ea2eeaf    detailed route   -0.223     -4.1       -0.069    40         -  
 R10   a4fb6d2    global route     -1.745     -          -0.326    1,979      -     667,967      r10_route_reserve
 R11   292a83f    global route     -0.035     -          0.043     23         -     667,967      r11_place_density
 R12   e7591c7    detailed route   -0.226     -1.3       -0.022    22         528   667,967      r12_first_signoff
+R13   2f5a9a0    sign-off         -0.621     -8.7       -0.010    13         2,773 667,643      r13_full_pass
+R14   6c8f2d7    global route     -0.769     -10.1      0.039     118        -     667,643      r13_full_pass
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

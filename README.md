@@ -9,64 +9,63 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![global route of run R09, SRAMs in blue, blockages in orange, the 40 overflowing edges in red](runs/r09_global_route.png)
+![routed layout of run R13, SRAMs in blue, blockages in orange, the detailed router's 2,773 markers in red](runs/r13_routed.png)
 
 ## Status
 
-Nothing is signed off. The RTL is complete at LAGS = 4 and passes every
-testbench run bit for bit against the reference model; it is frozen (see
-below). The flow is written through GDS: scan stitching, clock trunk and
-trees, global route, antenna repair, detailed route, fill and stream-out,
-and `make signoff` runs it with the sign-off command and the project's own
-checks.
+Nothing is signed off. The RTL is complete at LAGS = 4, passes every
+testbench run bit for bit against the reference model, and is frozen (see
+below). The flow runs from the sources through scan stitching, clock tree,
+global and detailed route, antenna repair, fill and GDS, and `make signoff`
+runs it, the sign-off command and the project's own checks.
 
-Run R12 (commit e7591c7) keeps 30% of met1 and 25% of met2 for the detailed
-router at global route, against the stock 20%. Global route leaves 22 edges
-of overflow, setup is -0.226 ns and hold -0.022 ns with global-route
-parasitics after antenna repair, and the detailed router's first rounds
-left 107,063, 77,009, 73,813 and 17,675 violations, against R09's 127,545,
-93,294, 89,222 and 23,693, in two thirds of the time. Round 8 left 631
-violations in a few crowded squares beside lane 1, the peak sorter and the
-combiner, each round taking about 8 minutes. Round 9 left 528. The run was cut off in round 10 by the end of
-its session, so R12 has no GDS and no sign-off run.
+Run R13 is the first `make signoff` from a clean checkout (commit 2f5a9a0,
+with the sign-off supply sources of de69349), and took 4 hours 9 minutes.
+The whole `signoff run` on its routed GDS, in both modes and at every
+corner, ends in SIGNOFF FAIL: 22 checks pass and 7 fail (routing, antenna,
+drc, lvs, slack, clocks and electrical). Every failed item stands in
+`signoff/pending` with its figure and cause. The RTL comparison (IM-09),
+equivalence, gate-level simulation of the final netlist, power and the
+static IR drop pass. The detailed router stopped after its set eight rounds
+with 2,773 markers at two hotspots, which give the routing, DRC and LVS
+failures. Setup misses by 0.621 ns in the SSS unit's carry chains, hold by
+0.010 ns. Six of the seven own checks pass. The clock check fails with
+5.101 ns insertion and 1.390 ns skew on the extracted routed design.
 
-Sign-off's RTL comparison, run on the global-route database of the same
-netlist, found 74 registers whose next state differs from the RTL. The
-cause is a naming one (IM-09): synthesis widened the SSS unit's eight
-25-bit sums into four of 50 bits, so the flip-flops took other registers'
-names. The bench passes on both netlists and equivalence with the
-synthesized netlist passes. Commit 57abc7b maps register arrays to
-flip-flops word by word before synthesis; on that netlist the RTL
-comparison passes all 7 items. The routed design of R12 still has the old
-netlist, so the next pass starts from synthesis.
+The clock tree was rebuilt after R13 (commit 6c8f2d7): four levels below
+the trunk and the clock gates cloned into the leaves give 3.154 ns and
+0.477 ns with placement parasitics on R13's placement, and sign-off's
+equivalence check passes on it. Taken through global route (R14) it adds
+105 edges of overflow, so its branch nets must be spread before it is
+routed. Figures below name their run and commit.
 
 ## RTL freeze
 
 The RTL is frozen at commit 07f2a00 (its last change, the sorter's squares
-summed over two cycles), declared at the commit of this README. The reports
-of R07 to R11 call for no RTL change: the overflow came from the
-constraints (IM-08), the setup misses after repair are under 0.25 ns and
-lie in the flow's reach, and the clock misses are the tree's. From here an
-RTL change needs a reason from a report, a review or a failing test.
+summed over two cycles). The freeze was declared in commit f81fea8. The
+reports of R07 to R13 call for no RTL change so far: the overflow came from
+the constraints (IM-08), the routing misses are the floorplan's and the
+router's, and the clock misses are the tree's. R13's setup miss in the SSS
+unit (0.62 ns) is first for synthesis. From here an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.226 ns, TNS -1.3 ns with global-route parasitics after antenna repair | R12, e7591c7 |
-| Hold | no violation at ff, -40 C | -0.022 ns with global-route parasitics after antenna repair; no scan link needed a delay cell before detailed route | R12, e7591c7 |
-| PSS search time | at most 16,000 cycles | 14,237 cycles | sign-off function checks, a9ccccc |
-| Cells | about 36,000 (ceiling 72,000) | 70,105 standard cells and 8 SRAMs; signoff size check passes | synthesis of R09, ff7d7b4 |
-| Outline | rectangle 1.5:1, 44% starting utilization | core 2,356.1 x 1,569.4 um, 1.501:1, 44.08%; die 2,375.4 x 1,591.2 um | R07, e8fc19e |
-| Row density | about 65% after scan (plan) | 57.1% after scan, 58.8% after the tree | R09, ff7d7b4 |
-| Coverage | 90% lines and branches | 99.4% and 99.3% | sign-off function checks, a9ccccc |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off function checks, a9ccccc |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the stitched netlist | R09, ff7d7b4 (CI of 3214386) |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.154 ns and 0.477 ns with placement parasitics; 3.275 ns and 0.665 ns with global-route parasitics | clock tree study |
-| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | check-eco passes at global route: loop stage slack 2.408, 2.303 and 2.457 ns, free rows 952, 956 and 966 um2, every hook present | R12, e7591c7 |
-| Global route | no overflow | 22 edges (19 on met3) | R12, e7591c7 |
-| Detailed route | no violation | 528 violations after round 9; the run was cut off in round 10 | R12, e7591c7 |
-| IR drop | at most 3% per rail | not yet run | |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | WNS -0.621 ns, TNS -8.68 ns, 48 endpoints, extracted | R13, 2f5a9a0 |
+| Hold | no violation at ff, -40 C | -0.010 ns, 3 endpoints, extracted | R13, 2f5a9a0 |
+| PSS search time | at most 16,000 cycles | 14,237 cycles | R13 sign-off, 2f5a9a0 |
+| Cells | about 36,000 (ceiling 72,000) | 70,187 standard cells and 8 SRAMs; signoff size check passes | R13, 2f5a9a0 |
+| Outline | rectangle 1.5:1, 44% starting utilization | core 2,355.66 x 1,569.44 um (1.501:1, 44.08%), die 2,374.98 x 1,591.20 um (3.779 mm2) | R13, 2f5a9a0 |
+| Coverage | 90% lines and branches | 99.4% of lines, 99.3% of branches | R13 sign-off, 2f5a9a0 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (six survivors, listed in the verification document, section 5) | R13 sign-off, 2f5a9a0 |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on the final netlist | R13, 2f5a9a0 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 5.101 ns and 1.390 ns, routed and extracted (R13); rebuilt tree 3.154 ns and 0.477 ns with placement parasitics | R13, 2f5a9a0; clock tree study, 6c8f2d7 |
+| ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | check-eco passes on the routed database | R13, 2f5a9a0 |
+| Global route | no overflow | 13 edges (9 on met3) | R13, 2f5a9a0 |
+| Detailed route | no violation | 2,773 router markers, 443 shorts, 352 DRC results, 111 antenna nets | R13, 2f5a9a0 |
+| IR drop | at most 3% per rail | 0.342% on VDD, 0.338% on VSS (static, slow corner, 5 mW per SRAM; an estimate, since the SRAM power is the stated figure) | R13, 2f5a9a0 |
 
 ## Size
 
@@ -92,31 +91,29 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- Detailed route is not clean and no GDS exists: R12 left 528 violations
-  after round 9 when it was cut off. No whole sign-off run, IR drop check
-  or own check on a routed database has been made. R13 runs from synthesis
-  with the register-name fix, soft blockages at the FFT store's corners and
-  eight router rounds.
-- The RTL comparison of sign-off fails on register names (IM-09). The fix
-  is in synthesis, so it needs a pass from synthesis onwards.
-- Clock insertion and skew are met with placement parasitics (3.154 and
-  0.477 ns, clock tree study), with four tree levels below the trunk and
-  each clock gate cloned into its leaves. With global-route parasitics the
-  skew was 0.665 to 0.849 ns across the variants tried, so the routed tree
-  may need balancing again (DR-08).
-- Setup with global-route parasitics is -0.226 ns after antenna repair (TNS
-  -1.3 ns), hold -0.022 ns (R12); extraction of the routed design decides
-  both.
-- IM-05 is fixed in the constraints (R09) but not yet seen in sign-off's
-  hold check; IM-07's scan-link delay cells are not needed in R12 and not
-  yet judged on routed timing.
-- Seven mutant survivors are judged unobservable from the RTL, which is not
-  a proof (doc/verification.rst). IM-02 has no test that fails without its
+- Detailed route: 2,773 markers after eight rounds and antenna repair
+  (R13), at the north-west corner of the FFT store and the west mouth of
+  column gap 2. Antenna repair after detailed route put in 1,160 diodes and
+  left 111 nets over the ratio. Both need routing room and antenna margin
+  at global route.
+- Setup -0.621 ns in the SSS unit's carry chains (twelve maj3 cells in
+  series) and the enable flops' 0.89 ns setup; hold -0.010 ns on three
+  endpoints (R13).
+- Shift mode: rst_n recovery misses by 1.887 ns, because the shift SDC does
+  not state that rst_n is held high while the chains shift (R13).
+- Electrical: the scan enable's leaf buffers give 3.5 ns slews; clock
+  edges are 402 ps at the typical corner against sign-off's 150 ps; one
+  port register's clock is 0.585 ns off the mean; scan_in[12] has no
+  buffer (R13).
+- Clock insertion and skew (DR-08): the rebuilt tree meets both with
+  placement parasitics but overflows global route (R14) and has not been
+  routed.
+- IM-05 and IM-07 are judged only by R13's hold, which misses on three
+  non-scan endpoints; no scan-link hold miss remains.
+- Six mutant survivors are judged unobservable from the RTL, which is not
+  a proof (verification document, section 5). IM-02 has no test that fails without its
   fix.
 - The size is about twice the planned 36,000 cells (see above).
-- `make signoff` has not yet run from a clean checkout: R12 took the
-  databases up to the clock tree from R11, whose stages have the same
-  content stamps.
 - CI takes about 55 minutes, against an aim of 20: global placement alone
   takes about 30. `.ci/run` on a clean clone of 3214386 with an empty HOME
   passed in 55 minutes (3,320 s).
