@@ -256,8 +256,8 @@ proc buffer_tiles {pins tile master prefix} {
   return $inputs
 }
 
-set leaves  [buffer_tiles $enable_pins 100 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
-set middles [buffer_tiles $leaves 400 sky130_fd_sc_hd__buf_8 scan_enable_middle]
+set leaves  [buffer_tiles $enable_pins 50 sky130_fd_sc_hd__buf_4 scan_enable_leaf]
+set middles [buffer_tiles $leaves 200 sky130_fd_sc_hd__buf_8 scan_enable_middle]
 set tops    [buffer_tiles $middles 1200 sky130_fd_sc_hd__buf_16 scan_enable_top]
 foreach iterm $tops {
   $iterm connect $scan_enable
