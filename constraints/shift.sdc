@@ -20,6 +20,11 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds rst_n high while the chains shift. With test_mode high it
+# bypasses the reset synchronizers and would otherwise be timed to every
+# reset pin within one cycle.
+set_case_analysis 1 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------

@@ -244,7 +244,28 @@ up to 2 mm of wire, so the branch nets crowd the layers that the signal
 nets of the band need. The next pass must spread the branch cells or take
 the long branch nets to met5 before the rebuilt tree is routed.
 
-6. What follows
+6. Changes checked on R13's database
+====================================
+
+Two changes from this record were checked on R13's own build after the
+run:
+
+- The shift mode's SDC now holds rst_n high by case analysis, as the tester
+  does, and the crossing entry that listed rst_n in the shift mode is gone,
+  since nothing is left for it to match. ``signoff run --only
+  crossings,constrained,slack,sdc,exceptions`` on R13's routed database
+  then finds no recovery miss in the shift mode, and sdc, exceptions and
+  constrained still pass.
+  With the crossing entry removed, crossings passes 10 of 10 items,
+  constrained 19 of 19, and slack's only open items are R13's setup and
+  hold misses.
+- The scan enable tree's leaf tiles are 50 um and its middle tiles 200 um
+  (commit c20dff5). Scan stitching of R13's detailed placement with them
+  gives a worst SCE slew of 1.814 ns at the slow corner with placement
+  parasitics, against 3.295 ns, and 8 SCE pins over 1.5 ns, against 7,332.
+  The 8 are the clock gates' SCE pins on test_mode.
+
+7. What follows
 ===============
 
 - Routing room at the FFT store's north-west corner and at the west mouth
@@ -252,7 +273,6 @@ the long branch nets to met5 before the rebuilt tree is routed.
   detailed route puts in far fewer diodes.
 - The rebuilt clock tree, with its branch nets spread (section 5), and
   clock leaves small enough for 150 ps edges at the typical corner.
-- Smaller scan enable leaves and a buffer on each scan input port.
-- The shift mode's SDC must state that rst_n is held high.
+- A buffer on each scan input port, and the test_mode net's slew.
 - The SSS unit's carry chains: the setup miss of 0.62 ns is for synthesis
   or for an RTL change with a reason from this report.

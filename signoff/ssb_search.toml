@@ -93,13 +93,6 @@ from   = ["hresetn_sampled"]
 modes  = ["func"]
 reason = "hresetn, sampled on hclk, clears the engine side of the bridge through u_hrst_sync on clk"
 
-# Scan shift, with the reset synchronizers bypassed
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high while the chains shift"
-
 # Register bridge, hclk to clk
 [[crossing]]
 scheme = "synchroniser"

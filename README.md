@@ -29,7 +29,9 @@ equivalence, gate-level simulation of the final netlist, power and the
 static IR drop pass. The detailed router stopped after its set eight rounds
 with 2,773 markers at two hotspots, which give the routing, DRC and LVS
 failures. Setup misses by 0.621 ns in the SSS unit's carry chains, hold by
-0.010 ns. Six of the seven own checks pass. The clock check fails with
+0.010 ns. The shift mode's recovery miss of 1.887 ns on rst_n is fixed in
+the constraints since (rst_n held high by case analysis, as the tester
+holds it), checked on R13's database. Six of the seven own checks pass. The clock check fails with
 5.101 ns insertion and 1.390 ns skew on the extracted routed design.
 
 The clock tree was rebuilt after R13 (commit 6c8f2d7): four levels below
@@ -99,9 +101,9 @@ planned because of their multipliers with two register stages each.
 - Setup -0.621 ns in the SSS unit's carry chains (twelve maj3 cells in
   series) and the enable flops' 0.89 ns setup; hold -0.010 ns on three
   endpoints (R13).
-- Shift mode: rst_n recovery misses by 1.887 ns, because the shift SDC does
-  not state that rst_n is held high while the chains shift (R13).
-- Electrical: the scan enable's leaf buffers give 3.5 ns slews; clock
+- Electrical: the scan enable's leaf buffers gave 3.5 ns slews in R13
+  (smaller tiles since commit c20dff5 give 1.814 ns on R13's placement,
+  not yet routed); clock
   edges are 402 ps at the typical corner against sign-off's 150 ps; one
   port register's clock is 0.585 ns off the mean; scan_in[12] has no
   buffer (R13).
