@@ -163,6 +163,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set ties {}
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set report [open $reports/3_6_scan_chains.txt w]
 
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -171,9 +172,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend members {*}[lindex $unit 2]
   }
 
+  # The port buffers went in before the chains existed, so each scan input
+  # gets its own here, beside its pin, ahead of the chain's first SCD
+  set port      [$block findBTerm "scan_in\[$chain\]"]
+  set pin_box   [[lindex [$port getBPins] 0] getBBox]
+  set in_buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$chain]
+  set previous  [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm A] connect [$port getNet]
+  [$in_buffer findITerm X] connect $previous
+  $in_buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] \
+                         [expr {max([$pin_box yMin], [[$block getCoreArea] yMin])}]
+  $in_buffer setPlacementStatus PLACED
+
   # Each flop's Q feeds the next one's SCD, and Q nets that the function
   # leaves unused are created here
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $members {
     [pin_of $inst SCD] connect $previous
     lappend enable_pins [pin_of $inst SCE]

@@ -247,7 +247,7 @@ the long branch nets to met5 before the rebuilt tree is routed.
 6. Changes checked on R13's database
 ====================================
 
-Two changes from this record were checked on R13's own build after the
+Three changes from this record were checked on R13's own build after the
 run:
 
 - The shift mode's SDC now holds rst_n high by case analysis, as the tester
@@ -264,6 +264,11 @@ run:
   gives a worst SCE slew of 1.814 ns at the slow corner with placement
   parasitics, against 3.295 ns, and 8 SCE pins over 1.5 ns, against 7,332.
   The 8 are the clock gates' SCE pins on test_mode.
+- Each scan input gets a buf_4 beside its pin at scan stitching. In R13
+  scan_in[12] reached its first SCD straight from the port, with 11
+  antenna diodes on the way, while the other scan inputs had picked up hold
+  buffers. On R13's placement the stitched design passes the floorplan
+  check, check-scan and ``signoff run --early``.
 
 7. What follows
 ===============
@@ -273,6 +278,6 @@ run:
   detailed route puts in far fewer diodes.
 - The rebuilt clock tree, with its branch nets spread (section 5), and
   clock leaves small enough for 150 ps edges at the typical corner.
-- A buffer on each scan input port, and the test_mode net's slew.
+- The test_mode net's slew at the clock gates.
 - The SSS unit's carry chains: the setup miss of 0.62 ns is for synthesis
   or for an RTL change with a reason from this report.

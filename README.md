@@ -30,8 +30,8 @@ static IR drop pass. The detailed router stopped after its set eight rounds
 with 2,773 markers at two hotspots, which give the routing, DRC and LVS
 failures. Setup misses by 0.621 ns in the SSS unit's carry chains, hold by
 0.010 ns. The shift mode's recovery miss of 1.887 ns on rst_n is fixed in
-the constraints since (rst_n held high by case analysis, as the tester
-holds it), checked on R13's database. Six of the seven own checks pass. The clock check fails with
+the constraints since commit 4f635d3 (rst_n held high by case analysis, as
+the tester holds it), checked on R13's database. Six of the seven own checks pass. The clock check fails with
 5.101 ns insertion and 1.390 ns skew on the extracted routed design.
 
 The clock tree was rebuilt after R13 (commit 6c8f2d7): four levels below
@@ -105,8 +105,9 @@ planned because of their multipliers with two register stages each.
   (smaller tiles since commit c20dff5 give 1.814 ns on R13's placement,
   not yet routed); clock
   edges are 402 ps at the typical corner against sign-off's 150 ps; one
-  port register's clock is 0.585 ns off the mean; scan_in[12] has no
-  buffer (R13).
+  port register's clock is 0.585 ns off the mean; scan_in[12] had no
+  buffer (R13; every scan input gets one at scan stitching since the commit
+  after 4f635d3).
 - Clock insertion and skew (DR-08): the rebuilt tree meets both with
   placement parasitics but overflows global route (R14) and has not been
   routed.
