@@ -238,11 +238,13 @@ Hold WNS after antenna repair (ns)               -0.025         +0.039
 ================================================ ============== ==============
 
 The rebuilt tree holds hold better but costs 105 edges of overflow, most of
-them on met3 and met4, where the clock nets are routed. Its 26 branch cells
-stand together beside the root at the west mouth of gap 1 and each drives
-up to 2 mm of wire, so the branch nets crowd the layers that the signal
-nets of the band need. The next pass must spread the branch cells or take
-the long branch nets to met5 before the rebuilt tree is routed.
+them on met3 and met4. The global route's guides show where the extra
+wire goes. Summed over their guides, the clock nets grow from 376,946 um
+to 417,559 um. The nets into the clock gates' GATE and SCE pins grow from
+6,258 um to 59,788 um, because they now reach 427 gate clones instead of
+8 gates. The next pass must spread the clone enables (a buffer for each
+cluster of clones, for example) and the 26 branch nets, which all leave
+the root at the west mouth of gap 1, before the rebuilt tree is routed.
 
 6. Changes checked on R13's database
 ====================================

@@ -106,8 +106,8 @@ planned because of their multipliers with two register stages each.
   not yet routed); clock
   edges are 402 ps at the typical corner against sign-off's 150 ps; one
   port register's clock is 0.585 ns off the mean; scan_in[12] had no
-  buffer (R13; every scan input gets one at scan stitching since the commit
-  after 4f635d3).
+  buffer (R13; every scan input gets one at scan stitching since commit
+  c55f6fa).
 - Clock insertion and skew (DR-08): the rebuilt tree meets both with
   placement parasitics but overflows global route (R14) and has not been
   routed.
