@@ -114,4 +114,16 @@ IM-09  serious  Synthesis widened small register arrays    A synthesis hook maps
                 registers that differ, while equivalence
                 with the synthesized netlist and the bench
                 on both netlists pass.
+IM-10  serious  With test_mode high, rst_n reaches every   The shift mode holds rst_n high by case       sign-off slack and crossings on    passed
+                reset pin in one cycle and recovery        analysis, as the tester does.                 R13's routed database with the
+                missed by 1.887 ns on 1,070 pins in the                                                  new constraints
+                shift mode (R13).
+IM-11  serious  Scan enable leaf buffers drove up to 165   Leaf tiles of 50 um and middle tiles of       SCE slew on R13's placement: 1.814 open
+                SCE pins, 3.5 ns slews at ss (R13).        200 um.                                       ns; routed electrical check to run
+IM-12  minor    scan_in[12] reached its first flop with no A buf_4 beside each scan input pin at scan    floorplan check, check-scan and    open
+                port buffer and 11 antenna diodes (R13).   stitching.                                    early run pass on R13's placement;
+                                                                                                         routed electrical check to run
+IM-13  serious  The rebuilt clock tree's gate clones       Spread the enable nets and the branch nets    global-route overflow of the next  open
+                carry their enables across the band: 118   before the tree is routed.                    pass
+                edges of overflow at global route (R14).
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -38,7 +38,8 @@ The clock tree was rebuilt after R13 (commit 6c8f2d7): four levels below
 the trunk and the clock gates cloned into the leaves give 3.154 ns and
 0.477 ns with placement parasitics on R13's placement, and sign-off's
 equivalence check passes on it. Taken through global route (R14) it adds
-105 edges of overflow, so its branch nets must be spread before it is
+105 edges of overflow, mostly from the clock gates' enable nets that now
+reach 427 clones, so those and its branch nets must be spread before it is
 routed. Figures below name their run and commit.
 
 ## RTL freeze
