@@ -26,8 +26,9 @@ Commit 2f5a9a0 changes three things against R12:
 1. Synthesis to global route
 ============================
 
-The stages from synthesis to antenna repair took 58 minutes at 8 threads. The figures are
-given in the following table against R12, whose database came from R11.
+The stages from synthesis to antenna repair took 58 minutes at 8 threads.
+The figures are given in the following table against R12, whose database
+came from R11.
 
 ================================================ ============== ==============
 Figure                                           R12            R13
@@ -119,24 +120,26 @@ counts by 100 um square show:
 Square (um)                           Markers   Nets
 ===================================== ========= =================================
 (1600, 500), (1700, 500), (1800, 500) 1,441     peak sorter, combiner and metric
-                                                read data at the west mouth of
-                                                column gap 2
+                                                read data in column gap 2 and
+                                                at its west mouth
 (900, 1000), (800, 900), (800, 1000)  784       lane 1, combiner and SSS nets at
                                                 the north-west corner of the FFT
                                                 store
 ===================================== ========= =================================
 
-The soft blockages at the FFT store's corners did not clear that corner.
-The markers lie inside the blockage square, on nets that pass the corner
-rather than on cells placed there, so the corner needs routing room, not
-fewer cells. The east half of R12's hotspot moved to the mouth of gap 2.
+The soft blockages at the FFT store's corners did not clear the north-west
+corner. Its markers are on nets of lane 1, the combiner and the SSS unit
+that turn round the store there, so the likely cause is a lack of routing
+room rather than the cells at the corner. The east half of R12's hotspot
+moved into gap 2.
 The picture shows the routed design with the 2,773 markers in red.
 
 .. image:: r13_routed.png
 
 The antenna repair after detailed route is the larger cost. Repair at
 global route left 4 nets, but the detailed router's wires broke the rule on
-346, and their diodes tore up 52,000 markers' worth of wiring.
+346. Their 1,160 diodes moved cells, and the second call of the router
+started again from 51,925 markers.
 
 3. Sign-off
 ===========
