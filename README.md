@@ -118,9 +118,10 @@ planned because of their multipliers with two register stages each.
   a proof (verification document, section 5). IM-02 has no test that fails without its
   fix.
 - The size is about twice the planned 36,000 cells (see above).
-- CI takes about 55 minutes, against an aim of 20: global placement alone
-  takes about 30. `.ci/run` on a clean clone of 3214386 with an empty HOME
-  passed in 55 minutes (3,320 s).
+- CI takes about 55 minutes on the CI machine, against an aim of 20:
+  global placement alone takes about 30. `.ci/run` on a clean clone of
+  0b0b819 with an empty HOME passed in 26 minutes on the 15-core build
+  machine.
 
 ## Use
 
