@@ -88,10 +88,20 @@ detailed_route {*}$route_arguments
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The diodes need another pass of the router. Repair is allowed to reroute
-# through the global route's leftover overflow, as in the stage before.
-if {[check_antennas]} {
-  repair_antennas -ratio_margin 10 -allow_congestion
+# The diodes need another pass of the router, whose new wires can break the
+# ratio on other nets (R15: 208 nets after the first route, 50 after one
+# repair). Repair runs again while nets remain and their count falls, at
+# most three times. Repair is allowed to reroute through the global route's
+# leftover overflow, as in the stage before.
+set previous -1
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations violations before repair"
+  if {$violations == 0 || ($previous >= 0 && $violations >= $previous)} {
+    break
+  }
+  set previous $violations
+  repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/5_2_antennas.txt

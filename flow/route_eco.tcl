@@ -174,8 +174,17 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -allow_congestion -congestion_iterations 10
   route_changed
 
-  if {[check_antennas]} {
-    repair_antennas -ratio_margin 10 -allow_congestion
+  # As after the first route: repair again while antenna nets remain and
+  # their count falls, at most three times
+  set previous -1
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violations [check_antennas]
+    puts "round $round antenna pass $pass: $violations violations before repair"
+    if {$violations == 0 || ($previous >= 0 && $violations >= $previous)} {
+      break
+    }
+    set previous $violations
+    repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
     route_changed
   }
   extract_routed $round

@@ -8,9 +8,10 @@ ECO stage trial on R13's routed database
 
 The ECO stage (``flow/eco.tcl`` with ``scripts/eco_cones.py``, run by
 ``make eco1-route`` and ``make eco2-route``) was tried on R13's final
-database with the two patches of ``eco/``. R13 is not clean (2,773 router
-markers, setup -0.621 ns), so the trial shows how the stage behaves, not a
-signed-off revision. Every OpenROAD step ran at 3 threads.
+database, first with the two patches as first written and then with their
+revised versions. R13 is not clean (2,773 router markers, setup -0.621 ns),
+so the trial shows how the stage behaves, not a signed-off revision. Every
+OpenROAD step ran at 3 threads.
 
 1. Stage
 ========
@@ -41,164 +42,158 @@ In OpenROAD the stage then:
   extraction from sign-off read for every other net,
 - counts the cells added, moved and resized and stops above 300,
 - destroys the wires of every changed net, ends the incremental global
-  route, runs the detailed router and repairs antennas on the ECO's nets,
+  route and runs the detailed router without a limit on its rounds,
+- repairs antennas on the ECO's nets,
 - fills, and writes the database, DEF, netlist and GDS.
 
-2. Cones of the two patches
-===========================
+The stage reads sign-off's extraction of the base and extracts nothing
+itself, because an extraction in the session that routes leaves wires
+that the router cannot read back (DRT-1010).
 
-The synthesis of each patched copy took about 3 minutes. The comparison of
-each patched netlist with R13's gave the figures in the following table. R13's own synthesis was first repeated from the unchanged
-RTL, and it gave R13's netlist byte for byte, in 2 minutes 40 seconds.
+2. Synthesis settings of the base
+=================================
 
-=================================== ================= =================
-Figure                              ECO 1 (rounding)  ECO 2 (flag)
-=================================== ================= =================
-Registers added                     6                 1
-Registers paired after renumbering  36                84
-Cone ends with a new shape, proved  2,485 of 2,522    5,093 of 5,093
-equal
-Cone ends changed                   96                1
-Base nets reused by proof           259               281
-Gates copied                        736               86
-Time of the comparison              about 5 minutes   about 5 minutes
-=================================== ================= =================
-
-The 96 changed ends of ECO 1 are the D pins of ``write_i`` and ``write_q`` in
-the three engines. Simulation told 59 of them apart. The other 37 are high
-bits, which the rounding carry reaches too rarely for 2,048 patterns, and
-ABC could not prove them equal, so they count as changed. ECO 2 changes the D pin of ``u_regs/reg_rdata[6]`` and adds
-``u_regs/flag_saturated``.
-
-3. ECO 2 on R13's database
-==========================
-
-``make eco2-route ECO_ROUTE_ITERATIONS=5`` read R13's final database with
-sign-off's slow and fast extraction of it, which give the base figures (setup -0.621 ns, TNS -8.68
-ns, hold -0.010 ns). The stage then reported these lines:
+The patched copy must be synthesized with the settings that made the base
+netlist. The checkout now maps the SSS unit's wide adders apart as carry
+trees (synthesis study R17), which R13's netlist does not. A copy taken
+from the checkout as it stands therefore differs from R13 in 200 SSS
+accumulator inputs and one renamed SSS register, whatever the patch:
 
 .. code-block:: text
 
-   patch: 87 cells created, 1 new registers, 0 registers removed
+   eco_cones: 3 registers added, 0 removed, 0 replaced, 84 renumbered, 201 cone ends changed, 1276 gates copied
+   eco_cones: 1 registers added, 0 removed, 0 replaced, 84 renumbered, 224 cone ends changed, 1330 gates copied
+
+These are the revised ECO 2 and ECO 1 against R13. With R13's
+``flow/config.mk`` in both copies the SSS unit drops out and the figures of
+section 3 follow. In ``make signoff`` the base and the copies are built from
+one checkout, so their settings agree. An ECO on an older database needs a
+copy made at that database's commit.
+
+3. Cones of the patches
+=======================
+
+The first ECO 1 added a guard bit as the carry of each engine's loop adder.
+Its revision adds the half LSB as a constant in the rotation stage's
+negation row, so that only the rotated partial sums change. The first
+ECO 2 set the flag from the loop adders' saturation in the same cycle. Its
+revision registers the saturation beside the engines (``u_comb/saturated``)
+and sets the flag one cycle later.
+
+The comparison of each patched netlist with R13's gave the figures in the
+following table.
+
+=================================== ========== ========== ========== ==========
+Figure                              ECO 1      ECO 1      ECO 2      ECO 2
+                                    first      revised    first      revised
+=================================== ========== ========== ========== ==========
+Registers added                     6          0          1          2
+Registers paired after renumbering  36         20         84         84
+Cone ends with a new shape, proved  2,485 of   657 of     5,093 of   5,120 of
+equal                               2,522      657        5,093      5,120
+Cone ends changed                   96         24         1          1
+Base nets reused by proof           259        1,415      281        329
+Gates copied                        736        105        86         65
+=================================== ========== ========== ========== ==========
+
+The 24 changed ends of the revised ECO 1 are bits 11, 12, 40 and 41 of
+``partial_i`` and ``partial_q`` in the three engines, which is where the
+constant enters the carry-save sum. The comparisons took 5 to 10 minutes
+each, and each synthesis about 3 minutes.
+
+4. ECO 2
+========
+
+4.1 First patch
+---------------
+
+``make eco2-route`` read R13's final database with sign-off's slow and fast
+extraction of it, which give the base figures (setup -0.621 ns, TNS -8.68
+ns, hold -0.010 ns). The patch added 91 cells, and the new flag flop
+missed setup by 2.122 ns after repair, because the saturation of the loop
+adders crossed the die to the register file in one cycle. The first trial
+capped the router at five rounds and stopped in its first round on
+DRT-1231 (two reset pins without an access point). A second run with the
+retry of section 4.3 and no cap reached round 9 with 7,472 markers after
+88 minutes of routing, and was stopped when the revised patch replaced it.
+
+4.2 Revised patch
+-----------------
+
+The stage reported these lines up to the router:
+
+.. code-block:: text
+
+   patch: 67 cells created, 2 new registers, 0 registers removed
    dead logic: 26 gates removed
-   scan: u_regs/flag_saturated$_DFF_PN0_ on the clock of u_seq/done_set$_DFF_PN0_, ahead of u_seq/done_set$_DFF_PN0_
-   ECO reserve: 32 decap cells removed
-   Total cells:                      87
-   max displacement           80.4 u
-   [INFO RSZ-0039] Resized 6 instances.
-   [INFO RSZ-0038] Inserted 4 buffers in 4 nets.
-          0* | ... |   -2.363 |      -36.0 |      -11.0 |     79 | u_regs/flag_saturated$_DFF_PN0_/D
-      final | ... |   -2.122 |      -30.6 |      -10.8 |     79 | u_regs/flag_saturated$_DFF_PN0_/D
-   cells before routing: 91 added, 0 moved, 0 resized, 58 removed, 91 of 300 allowed
-   228 nets routed again
+   scan: u_comb/saturated$_DFF_PN0_ on the clock of u_sss/upd_valid$_DFF_PN0_, ahead of u_sss/upd_valid$_DFF_PN0_
+   scan: u_regs/flag_saturated$_DFF_PN0_ on the clock of u_seq/pss_cycles\[12\]$_DFFE_PN0P_, ahead of u_seq/pss_cycles\[12\]$_DFFE_PN0P_
+   ECO reserve: 23 decap cells removed
+          0* | ... |   -2.128 |      -34.0 |      -10.8 |     77 | u_comb/saturated$_DFF_PN0_/D
+       final | ... |   -0.815 |      -19.3 |       -9.5 |     77 | u_comb/saturated$_DFF_PN0_/D
+   cells before routing: 67 added, 0 moved, 0 resized, 49 removed, 67 of 300 allowed
+   192 nets routed again
 
-The cells of the ECO are given in the following table, from the stage's own
-count and from sign-off's ``frozen`` check on the database written after the
-incremental global route (``6_1_eco_grt.odb``).
+The flag flop now meets setup, and the worst path ends at the new
+saturation register instead. Its input is still the loop adders'
+saturation of all three engines, gated and combined in the loop stage, and
+repair, held to the ECO's own nets, recovered 1.3 ns of the 2.1 ns.
 
-=========================== ================ ================
-Cells                       Stage            Sign-off frozen
-=========================== ================ ================
-Added                       91               91
-Moved                       0                0
-Resized                     0                0
-Removed                     58               26
-Nets routed again           228              160
-=========================== ================ ================
+4.3 Detailed route
+------------------
 
-The stage also counts the 32 decap cells of the ECO reserve that it gave
-up, which sign-off does not count. Its 228 nets include those whose wires
-were destroyed because they gained or lost a pin.
-
-The new flag flop misses setup by 2.1 ns after repair. Its set input is the
-saturation of the loop adders, which already ends the combiner's loop
-stage, and it crosses the die from the engines to the register file in the
-same cycle. Repair may only size and buffer the ECO's own nets, and cannot
-close that. The RTL of ECO 2 needs a register on the combined saturation
-signal beside the engines, so that the flag is set one cycle later.
-
-The detailed router then stopped in its first round:
+The router stops with DRT-1231 when it rips up a base net whose pins have
+no access point. The stage catches the error, destroys the wires of the
+nets that it names and runs the router again, up to four times. On the
+revised ECO 2 this was needed twice:
 
 .. code-block:: text
 
-   [INFO DRT-0267] cpu time = 00:23:37, elapsed time = 00:07:53, memory = 3244.51 (MB), peak = 3265.86 (MB)
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 80% with 4880 violations.
    [ERROR DRT-1231] Pin u_regs/rate_table\[64\]$_DFFE_PN0P_/RESET_B does not have access point
    [ERROR DRT-1231] Pin u_regs/status_done$_DFF_PN0_/RESET_B does not have access point
+   route attempt 1: 2 nets whose pins lost their access routed again
+   [ERROR DRT-1231] Pin u_regs/timestamp_table\[189\]$_DFFE_PN0P_/RESET_B does not have access point
+   route attempt 2: 1 nets whose pins lost their access routed again
 
-Both pins lie on one reset net of 91 pins that the ECO does not change and
-whose wire it keeps, and no new cell lies within 3 um of them. The router
-rips up nets around R13's own 2,773 markers, and these two pins have no
-access point when their net is routed again. ``pin_access`` ahead of the
-router gave the same error, and so did one round of the router on R13's
-own ``5_2_route.odb`` with no ECO at all, which stopped on the same two pins
-after 10 minutes. The stop is therefore the base database's, not the
-ECO's. The stage took 19 minutes from reading the database to this stop,
-of which pin access took 8.
+Each attempt starts the router's rounds again. The third attempt began
+with 10,829 markers after its first round and fell by about 100 a round,
+at about 10 minutes a round. The router works on R13's own markers as
+well as the ECO's nets, so the time follows the base, not the size of the
+ECO.
 
-4. ECO 1 on R13's database
-==========================
+5. ECO 1
+========
 
-The cones of ECO 1 hold 736 gates and 6 guard flops, more than twice the
-limit of 300 cells, and ``make eco1-route`` stopped at the stage's count
-after 8 minutes 33 seconds:
+The first ECO 1 copied 736 gates and 6 guard flops, and ``make
+eco1-route`` stopped at the stage's count, which is the count check seen to
+fail:
 
 .. code-block:: text
 
-   patch: 742 cells created, 6 new registers, 0 registers removed
-   dead logic: 326 gates removed
-   scan: u_comb/g_engine\[0\].guard_i$_DFF_P_ on the clock of u_comb/g_engine\[0\].forward_i\[0\]$_DFF_P_, ahead of u_comb/g_engine\[0\].forward_i\[0\]$_DFF_P_
-   ECO reserve: 180 decap cells removed
-       final | ... |   -0.817 |      -16.4 |      -12.4 |     90 | u_comb/g_engine\[2\].write_q\[10\]$_DFF_P_/D
    cells before routing: 768 added, 0 moved, 0 resized, 506 removed, 768 of 300 allowed
    Error: eco.tcl, 697 the ECO adds, moves or resizes 768 cells, more than 300
 
-This is the count check seen to fail. The 768 cells are the 742 of the
-patch and 26 buffers and clones of repair. The loop stage also lost its
-margin: the copied adders, spread around the engines, leave -0.817 ns at
-``write_q`` after repair, against the 1.5 ns kept for ECO 1.
+The revised ECO 1 copies 105 gates and adds no register, which is within
+the limit before repair.
 
-The patch adds the guard bit as a carry into the loop adder. Synthesis then
-maps each engine's adder, its saturation and the forwarding muxes ahead of
-it afresh, about 120 gates for each of the six components. R13's netlist
-holds no net equal to a bit of the old sum, because synthesis merged the
-saturation into the adder, so none of the new adder can hang on the old
-one. A variant that kept the old sum by a ``keep`` attribute and added the
-guard bit after it copied 1,012 gates, since the kept adder was mapped
-afresh too. ECO 1 as written cannot meet the limit with cones copied from
-synthesis. It needs a change that leaves the loop adder's mapping alone,
-or a hand-made gate patch.
-
-5. Sign-off checks
+6. Sign-off checks
 ==================
 
 The configurations ``signoff/ssb_search_eco1.toml`` and
 ``signoff/ssb_search_eco2.toml`` run from the patched copies. The checks in
-the following table were run on ECO 2, with the ECO's database written
-after the incremental global route standing in for the final one.
+the following table were run on the revised patches.
 
-======================== ========== ==================================================
-Check                    Result     Note
-======================== ========== ==================================================
-lock (from the root)     PASS       both configurations include the locked limits
-design, size             PASS       70,689 cells in the patched synthesis
-frozen                   FAIL       ports, pins, pin order, outline and clock tree pass.
-                                    Placement failed on u_regs.place6306 (removed),
-                                    and three except names matched nothing. Both were
-                                    corrected in the configuration afterwards.
-goals                    eco_cells  91, at most 300 (the other goals need a whole run)
-======================== ========== ==================================================
+======================== ========== ========== ==========================================
+Check                    ECO 1      ECO 2      Note
+======================== ========== ========== ==========================================
+lock (from the root)     PASS       PASS       both configurations include the locked limits
+design                   PASS       PASS
+size                     PASS       PASS       70,247 and 70,636 cells in the patched synthesis
+======================== ========== ========== ==========================================
 
-6. Open
+7. Open
 =======
 
-- No ECO database was routed. The detailed router stops with DRT-1231 on
-  R13's own database, so the stage's route, antenna repair, fill and GDS
-  steps have not run. They need a base that the router can take up again.
-- ECO 1 is over the cell limit (section 4).
-- ECO 2 misses setup by 2.1 ns at its flag flop (section 3).
-- The except lists of ``[frozen]`` were corrected from the ECO 2 run and are
-  unconfirmed for ECO 1, whose removed cells are not known until it fits.
+- The routed result of either revised ECO.
 - The whole sign-off of either ECO, with bench, equivalence and timing, has
   not been run.
