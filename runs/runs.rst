@@ -35,4 +35,5 @@ R15   4f10c02    sign-off         -0.432     -11.6      0.050     0          0  
 R16   e70a92c    global route     -0.681     -8.1       0.051     1          -     667,643      r15_floorplan_trial
 R17   e6afb14    synthesis        0.845      -          -         -          -     669,576      r17_synthesis_study
 R18   afad557    global route     -0.170     -0.7       0.038     0          -     669,576      r15_floorplan_trial
+R19   2d33ec3    detailed route   -0.170     -0.7       0.038     0          -     669,576      r19_clean_pass
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

@@ -42,8 +42,12 @@ checked outside `make signoff`. Its whole `signoff run` ends in SIGNOFF FAIL
 on the antenna (50 nets), slack (setup -0.432 ns in the peak sorter),
 clocks (tt clock slew of the old tree) and electrical checks, and passes
 routing, LVS, IR, power, equivalence, gate-level simulation and the rest.
-R18 has reached global route and is the database to route next. No pass has
-yet run `make signoff` from a clean checkout on the current commit. The
+R19 is `make signoff` from a clean checkout of commit 2d33ec3, which also
+repeats the antenna repair after detailed route while nets remain. It gave
+R18's figures at global route exactly (setup -0.170 ns, hold 0.038 ns, no
+overflow, 2 antenna nets) and was stopped in the detailed router's early
+rounds when its session ended (`runs/r19_clean_pass.rst`). No pass has
+yet reached sign-off on the current flow. The
 figures below name their run and commit.
 
 ## RTL freeze
@@ -69,7 +73,7 @@ report, a review or a failing test.
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops (0.1%), 111 on hclk; flush passes on R13's final netlist | R13, 2f5a9a0 |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.091 ns and 0.507 ns, routed and extracted (tree of 6c8f2d7); 3.042 ns and 0.384 ns with placement parasitics (cluster-level tree) | R15, 4f10c02; R16, e70a92c |
 | ECO readiness | 1.5 ns of loop stage slack, free rows, hooks | check-eco passes on R13's routed database | R13, 2f5a9a0 |
-| Global route | no overflow | 0 edges | R15, 4f10c02; R18, afad557 |
+| Global route | no overflow | 0 edges | R15, 4f10c02; R18, afad557; R19, 2d33ec3 |
 | Detailed route | no violation | 0 router markers, routing and LVS pass; 50 antenna nets | R15, 4f10c02 |
 | IR drop | at most 3% per rail | 0.48% on VDD, 0.49% on VSS (static, slow corner, 5 mW per SRAM; an estimate, since the SRAM power is the stated figure) | R15, 4f10c02 |
 | ECO 1 and ECO 2 | at most 300 cells added or moved each, signed off | patches and bench runs pass; about 131 and 76 gates estimated; not yet through the physical stage | eco/eco.rst |
@@ -98,13 +102,14 @@ planned because of their multipliers with two register stages each.
 
 ## Open
 
-- No `make signoff` from a clean checkout has run on the current commit.
-  R18's global-route database is the next to be routed. The detailed route
-  took 2 hours 36 minutes at 6 threads in R15, so the closing pass needs a
-  session of its own.
+- No `make signoff` has reached sign-off on the current flow. R19 (a clean
+  checkout of 2d33ec3) repeated R18 to global route in 53 minutes and was
+  stopped in the detailed router's round 3. The whole pass needs most of
+  one session and must start at its beginning.
 - Antennas: 50 nets over the ratio after the repair round that follows
   detailed route (R15). The repair at global route with a 50% margin still
-  left 208 nets for that round.
+  left 208 nets for that round. The flow now repeats that repair while nets
+  remain and their count falls (2d33ec3), which no run has reached yet.
 - Setup: the peak sorter's magnitude paths miss by 0.432 ns in R15 (R13's
   netlist). R18 meets setup after the tree, and has not been routed.
 - Electrical: 336 slew and 29 capacitance misses at ss in R15, on long nets
