@@ -74,13 +74,14 @@ Round R15 markers      R19 markers      R19 minutes
 ===== ================ ================ ================
 0     100,322          101,197          17.7
 1     74,954           75,902           21.6
-ROUNDS_PLACEHOLDER
+2     71,764           72,071           19.3
+3     18,049           16,550           31.4
 ===== ================ ================ ================
 
-The first rounds follow R15's closely, so the router is expected to end
-clean, as R15's did after 32 rounds. The first two rounds took about 40
-minutes at 14 threads while CI shared the machine. R15's whole first call
-took 2 hours 36 minutes at 6 threads.
+The first rounds follow R15's closely, and R15's router ended clean after
+32 rounds, but R19's end is not known. Its first four rounds took 90
+minutes at 14 threads while a CI run shared the machine. R15's whole first
+call took 2 hours 36 minutes at 6 threads.
 
 4. Change under test
 ====================

@@ -104,7 +104,7 @@ planned because of their multipliers with two register stages each.
 
 - No `make signoff` has reached sign-off on the current flow. R19 (a clean
   checkout of 2d33ec3) repeated R18 to global route in 53 minutes and was
-  stopped in the detailed router's round 3. The whole pass needs most of
+  stopped in the detailed router after round 3 (16,550 markers). The whole pass needs most of
   one session and must start at its beginning.
 - Antennas: 50 nets over the ratio after the repair round that follows
   detailed route (R15). The repair at global route with a 50% margin still
