@@ -214,6 +214,7 @@ include xing.mk
 include mutants.mk
 include eco.mk
 include eco_flow.mk
+include handoff.mk
 
 # ----------------------------------------------------------------------------
 # ECO readiness
