@@ -122,8 +122,13 @@ planned because of their multipliers with two register stages each.
 - ECOs: both patches pass their bench runs, and ECO 1 now rounds in the
   rotation stage ahead of the loop. The physical ECO stage has not yet
   routed either ECO: its first trial on R13 copied 768 cells for the earlier
-  ECO 1 and stopped on DRT-1231 for ECO 2. Hand-off views, the integration
-  notes and release 1.0 are not started.
+  ECO 1 and stopped on DRT-1231 for ECO 2. Release 1.0 is not started.
+- Hand-off: `make handoff` builds the views of a revision (GDS, LEF
+  abstract, netlist, one Liberty model per corner, each written with that
+  corner alone, SPEF, SDC by mode, timing and IR lines) and `check-handoff`
+  checks them. Both have run only on a copy of R19's global-route database
+  with estimated parasitics, never on a routed one. The integration notes
+  are in `doc/integration.rst`.
 - The ECO 2 bench does not tell a flag that ignores the engines' write
   qualification (DR-05) from the specified one.
 - Mutant survivors: five of the six are proved equivalent with SBY
