@@ -24,7 +24,7 @@ ECO    Change                               Patch                               
 ====== ==================================== =================================== ==========
 ECO 1  rotated lane results rounded half    ``eco/eco1/rounding.patch``         0
        up in the combiner's rotation
-ECO 2  sticky flag STATUS.SATURATED for     ``eco/eco2/saturation_flag.patch``  2
+ECO 2  sticky flag STATUS.SATURATED for     ``eco/eco2/saturation_flag.patch``  4
        clamped metric sums
 ====== ==================================== =================================== ==========
 
@@ -66,20 +66,27 @@ bit 6, W1C, reset by ``rst_n`` alone, set one cycle after a combiner engine
 adds a clamped sum. Each engine reports its loop adder's saturation nets
 (``sat_i``, ``sat_q``) only with its write enable (``loop_write``) and
 accumulate select (``loop_accumulate``), so that the operands that a gated
-engine keeps cannot set the flag again (DR-05). An update dropped by ABORT
-does not count. The three engines' reports are combined and registered in
-the combiner on the ungated clock (``saturated``, reset by ``rst_n``), and
-this register sets the flag in ``reg_file``. The flag is one flop on the
-ungated clock, with the clear decode and read path that bit 6 of STATUS
-already had. It is read through the register bridge like every STATUS bit
-and needs no synchronizer.
+engine keeps cannot set the flag again (DR-05). Each engine registers its
+report in a flop of its own beside its loop adder (``loop_saturated``, on the
+ungated clock, reset by ``rst_n``). ABORT in the cycle of the update clears
+the report at that flop, because the engine then drops the write. The flag
+in ``reg_file`` is set by the OR of the three registers, one cycle after the
+clamped update. The SSS updates pass through engine 0 and its register. The
+flag is one flop on the ungated clock, with the clear decode and read path
+that bit 6 of STATUS already had. It is read through the register bridge
+like every STATUS bit and needs no synchronizer.
 
-The register in the combiner is needed for timing. The saturation nets end
-the loop stage, and the flag lies across the die in the register file. On
-the routed database the flag flop missed setup by 2.1 ns with the set taken
-in the same cycle (ECO stage trial on R13's routed database, section 3).
+The registers in the engines are needed for timing. The saturation nets end
+the loop stage, and the flag lies across the die in the register file. With
+the set taken in the same cycle, the flag flop missed setup by 2.1 ns on
+R13's routed database. One register for all three engines then missed by
+2.128 ns before repair and 0.815 ns after, because its input gathered the
+loop adders of three engines that are placed apart (ECO stage trial on R13's
+routed database, sections 4.1 and 4.2). Each register now takes the
+saturation of one engine, and the OR at the flag has a whole cycle to cross
+the die.
 
-The change adds two flops and about 80 gates. The ``saturate`` run grows to
+The change adds four flops and about 80 gates. The ``saturate`` run grows to
 cover the flag, and no run is added. The extra cycle is not seen at the
 ports, so the bench is unchanged by it. The cases ``saturate0`` and
 ``saturate2`` are new. Their planted saturations are given in the following
@@ -115,23 +122,37 @@ the runs of ECO 1 and the ``saturate`` run of ECO 2.
 
 The patched copies were synthesized with the project's synthesis, and
 ``scripts/eco_cones.py`` compared each netlist with a synthesis of the frozen
-RTL made the same way. The figures are given in the following table. They
-are estimates, because the synthesized base stood in for the routed
-database, so every base cell counted as present, and the buffers and sizing
-of the stage's repair are not included.
+RTL made the same way. For ECO 2 the base is R19's synthesis of commit
+2d33ec3. It also stood in for the routed netlist, given to the script as a
+list of its cells under the flat names that the database uses, because the
+script does not match the hierarchical names of a synthesized netlist. The
+figures are given in the following table. They are estimates, because the
+synthesized base stood in for the routed database, so every base cell
+counted as present, and the buffers and sizing of the stage's repair are not
+included.
 
 =========================== ================================== ==========================
 Figure                      ECO 1                              ECO 2
 =========================== ================================== ==========================
-Registers added             0                                  2 (``u_comb/saturated``,
+Registers added             0                                  4 (``loop_saturated`` in
+                                                               ``u_comb/g_engine[0]`` to
+                                                               ``[2]``, and
                                                                ``u_regs/flag_saturated``)
 Cone ends changed           24, bits 11 and 12 of the sum row  1, ``u_regs/reg_rdata[6]``
                             and 12 and 13 of the carry row of
                             ``partial_i`` and ``partial_q`` in
                             each engine
-Base nets reused by proof   1,152                              345
-Gates copied                131                                76
+Base nets reused by proof   1,152                              336
+Gates copied                131                                81 (60 in ``u_comb``, 21 in
+                                                               ``u_regs``)
 =========================== ================================== ==========================
+
+The ECO 2 comparison proved 5,895 cone ends of a new shape equal and paired
+84 renumbered registers. Among the registers on the ungated clock that the
+script offers as clock neighbours of each engine's saturation register are
+those of the engine's own metric bank wrapper (``pending_data`` in
+``u_met0`` to ``u_met2``), so each register can join a clock leaf beside its
+engine.
 
 6. Targets
 ==========
@@ -179,8 +200,9 @@ The model tests pass on every copy, and the lags5 case passes at LAGS 5 on
 every copy. The PSS search takes 14,237 cycles on every copy, as on the
 base. An ECO 1 copy that rounds a negative tie away from zero fails the
 ``rounding`` run alone. ECO 2 copies whose flag ignores the clear, ignores
-bit 6 of the write, is not sticky, or leaves out engine 0, engine 2 or the
-SSS updates each fail the ``saturate`` run alone.
+bit 6 of the write, is not sticky, leaves out the register of engine 0, 1
+or 2, or whose engine 0 register leaves out the SSS updates each fail the
+``saturate`` run alone.
 
 The following are not checked by the bench:
 

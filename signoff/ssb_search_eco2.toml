@@ -28,8 +28,8 @@ gds   = "../flow/final/6_final.gds"
 [frozen]
 start  = "../flow/results/6_0_base.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_comb/saturated*", "u_regs/flag_saturated*", "u_regs/_*", "u_regs/place*"]
-reason = "The saturation register (u_comb/saturated) and the flag flop (u_regs/flag_saturated) join existing clock leaves. ECO 2 replaces the read path of STATUS bit 6, whose gates synthesis names u_regs/_N_, and a placement buffer (u_regs/place*) on it."
+except = ["u_comb/g_engine*loop_saturated*", "u_regs/flag_saturated*", "u_regs/_*", "u_regs/place*"]
+reason = "The saturation register of each combiner engine (u_comb/g_engine[N].loop_saturated) and the flag flop (u_regs/flag_saturated) join existing clock leaves. ECO 2 replaces the read path of STATUS bit 6, whose gates synthesis names u_regs/_N_, and a placement buffer (u_regs/place*) on it."
 
 # ------------------------------------------------------------------------------
 # ECO size
