@@ -76,7 +76,7 @@ report, a review or a failing test.
 | Global route | no overflow | 0 edges | R15, 4f10c02; R18, afad557; R19, 2d33ec3 |
 | Detailed route | no violation | 0 router markers, routing and LVS pass; 50 antenna nets | R15, 4f10c02 |
 | IR drop | at most 3% per rail | 0.48% on VDD, 0.49% on VSS (static, slow corner, 5 mW per SRAM; an estimate, since the SRAM power is the stated figure) | R15, 4f10c02 |
-| ECO 1 and ECO 2 | at most 300 cells added or moved each, signed off | patches and bench runs pass; about 131 and 76 gates estimated; not yet through the physical stage | eco/eco.rst |
+| ECO 1 and ECO 2 | at most 300 cells added or moved each, signed off | patches and bench runs pass; about 131 gates, and 81 gates with 4 flops, estimated; not yet through the physical stage | eco/eco.rst; ECO 2 against R19's synthesis, ebf439b |
 
 ## Size
 
@@ -122,7 +122,10 @@ planned because of their multipliers with two register stages each.
 - ECOs: both patches pass their bench runs, and ECO 1 now rounds in the
   rotation stage ahead of the loop. The physical ECO stage has not yet
   routed either ECO: its first trial on R13 copied 768 cells for the earlier
-  ECO 1 and stopped on DRT-1231 for ECO 2. Release 1.0 is not started.
+  ECO 1 and stopped on DRT-1231 for ECO 2, whose one saturation register
+  missed setup by 0.815 ns after repair. ECO 2 now registers each engine's
+  saturation beside that engine (ebf439b), which no routed stage has
+  tried yet. Release 1.0 is not started.
 - Hand-off: `make handoff` builds the views of a revision (GDS, LEF
   abstract, netlist, one Liberty model per corner, each written with that
   corner alone, SPEF, SDC by mode, timing and IR lines) and `check-handoff`
