@@ -18,7 +18,7 @@ cores with a CI run of the same commit during detailed routing.
 
 R19 did not reach sign-off in its session. It was stopped in the detailed
 router, so this record gives the stages up to global route in full and the
-router's first rounds. No figure of this run goes into ``runs/signoff.csv``.
+router's rounds 0 to 12. No figure of this run goes into ``runs/signoff.csv``.
 
 2. Synthesis to global route
 ============================
@@ -76,11 +76,18 @@ Round R15 markers      R19 markers      R19 minutes
 1     74,954           75,902           21.6
 2     71,764           72,071           19.3
 3     18,049           16,550           31.4
+4     4,370            2,909            -
+5     1,999            1,147            -
+7     802              368              -
+8     636              270              -
+10    265              139              -
+12    -                97               -
 ===== ================ ================ ================
 
 The first rounds follow R15's closely, and R15's router ended clean after
 32 rounds, but R19's end is not known. Its first four rounds took 90
-minutes at 14 threads while a CI run shared the machine. R15's whole first
+minutes at 14 threads while a CI run shared the machine, and rounds 4 to
+12 took 55 minutes more. From round 4 R19 is below R15 at every round. R15's whole first
 call took 2 hours 36 minutes at 6 threads.
 
 4. Change under test

@@ -45,8 +45,8 @@ routing, LVS, IR, power, equivalence, gate-level simulation and the rest.
 R19 is `make signoff` from a clean checkout of commit 2d33ec3, which also
 repeats the antenna repair after detailed route while nets remain. It gave
 R18's figures at global route exactly (setup -0.170 ns, hold 0.038 ns, no
-overflow, 2 antenna nets) and was stopped in the detailed router's early
-rounds when its session ended (`runs/r19_clean_pass.rst`). No pass has
+overflow, 2 antenna nets) and was stopped in the detailed router, with 97
+markers left after round 12, when its session ended (`runs/r19_clean_pass.rst`). No pass has
 yet reached sign-off on the current flow. The
 figures below name their run and commit.
 
@@ -104,7 +104,7 @@ planned because of their multipliers with two register stages each.
 
 - No `make signoff` has reached sign-off on the current flow. R19 (a clean
   checkout of 2d33ec3) repeated R18 to global route in 53 minutes and was
-  stopped in the detailed router after round 3 (16,550 markers). The whole pass needs most of
+  stopped in the detailed router with 97 markers after round 12. The whole pass needs most of
   one session and must start at its beginning.
 - Antennas: 50 nets over the ratio after the repair round that follows
   detailed route (R15). The repair at global route with a 50% margin still
@@ -145,7 +145,8 @@ planned because of their multipliers with two register stages each.
   clone of 2a7857c with an empty HOME passed in 28 minutes (1,700 s) on the
   15-core build machine, against the aim of 20: the flow half, mostly
   global placement, sets the time, and the RTL half ended after about 10
-  minutes.
+  minutes. A clean clone of 2d33ec3 passed as well, in 84 minutes, because
+  it ran at a lower priority beside R19's 14-thread router.
 
 ## Use
 
