@@ -224,7 +224,9 @@ include handoff.mk
 
 ECO_ODB ?= $(FINAL)/6_final.odb
 
-command_eco = CHECK_ODB=$(ECO_ODB) $(CHECK_OPENROAD) scripts/check_eco.tcl
+ECO_SPEF ?= $(if $(filter $(abspath $(ECO_ODB)),$(abspath $(FINAL_ODB))),$(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef)
+
+command_eco = CHECK_ODB=$(ECO_ODB) CHECK_SPEF=$(ECO_SPEF) $(CHECK_OPENROAD) scripts/check_eco.tcl
 
 check-eco:
 	$(command_eco)
@@ -240,18 +242,68 @@ OWN_CHECKS += eco
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole design from its sources to GDS, the sign-off command over every
-# check, and the project's own checks, with their verdicts last
-SIGNOFF_OUT := build/signoff/ssb_search
+# The base from its sources to GDS, the sign-off command over every check
+# and the project's own checks; then each ECO revision, staged on the base's
+# routed database, signed off with its own configuration and checked on its
+# own database. Every revision runs even when one before it fails, and the
+# verdicts are listed together at the end.
+SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, the ECO
+# revisions' rows included
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
+SIGNOFF_LIST  := build/signoff/verdicts.txt
 
-signoff: $(FINAL)/6_final.gds signoff/ssb_search.sources.toml
-	@mkdir -p $(SIGNOFF_OUT)
+# The own checks that an ECO revision passes on its own database
+ECO_OWN_CHECKS := scan xprop clock eco
+
+.PHONY: signoff-base $(ECO_STAGES:%=signoff-%)
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_LIST)); rm -f $(SIGNOFF_LIST)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "Sign-off command: $$(tail -1 $(SIGNOFF_OUT).log)"; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory -j $(words $(ECO_STAGES)) $(ECO_STAGES:%=signoff-%) || status=1; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),$(foreach eco,$(ECO_STAGES),$(call merge_record,$(eco)) || status=1;)) \
+	echo "Revisions:"; \
+	for revision in base $(ECO_STAGES); do \
+	  line=$$(grep -E "^$$revision " $(SIGNOFF_LIST) 2>/dev/null | tail -1); \
+	  [ -n "$$line" ] || line="$$revision FAIL no verdict"; \
+	  echo "  $$line"; \
+	  case "$$line" in "$$revision PASS"*) ;; *) status=1 ;; esac; \
+	done; \
 	exit $$status
+
+# A revision's line: name, PASS only if the sign-off command and every own
+# check passed, then the command's last line
+revision_verdict = line=$$(tail -1 $(2)); \
+	case "$$line:$$status" in "SIGNOFF PASS"*:0) verdict=PASS ;; *) verdict=FAIL ;; esac; \
+	echo "$(1) $$verdict sign-off command: $$line; own checks: $$checks" >> $(SIGNOFF_LIST); \
+	echo "Sign-off command: $$line"
+
+signoff-base: $(FINAL)/6_final.gds signoff/ssb_search.sources.toml
+	@mkdir -p $(SIGNOFF_OUT) $(dir $(SIGNOFF_LIST))
+	@status=0; checks=PASS; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks || { status=1; checks=FAIL; }; \
+	$(call revision_verdict,base,$(SIGNOFF_OUT).log); \
+	exit $$status
+
+# The ECO's sign-off runs from its patched copy, and its own checks run
+# there too, on the ECO's database and with the ECO's sign-off extraction
+$(ECO_STAGES:%=signoff-%): signoff-%: %-route
+	@mkdir -p $(dir $(SIGNOFF_LIST))
+	@status=0; checks=PASS; \
+	( cd $(ECO_ROOT)/$*/src && signoff run signoff/ssb_search_$*.toml --out ../signoff -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) ) \
+	  > $(ECO_ROOT)/$*/signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT)/$*/src own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+	  FLOW_DIR=$(abspath $(ECO_ROOT)/$*/flow) SIGNOFF_SPEF_DIR=$(abspath $(ECO_ROOT)/$*/signoff/parasitics) \
+	  || { status=1; checks=FAIL; }; \
+	$(call revision_verdict,$*,$(ECO_ROOT)/$*/signoff.log); \
+	exit $$status
+
+# The ECO's recorded figures go into the checkout's record beside the base's
+merge_record = { grep -q '^$(DESIGN_NAME)_$(1),' $(ECO_ROOT)/$(1)/src/runs/signoff.csv && \
+	  { grep -v '^$(DESIGN_NAME)_$(1),' runs/signoff.csv; grep '^$(DESIGN_NAME)_$(1),' $(ECO_ROOT)/$(1)/src/runs/signoff.csv; } \
+	    > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv; }

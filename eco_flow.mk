@@ -23,8 +23,8 @@ ECO_ROOT             ?= $(or $(ECO_DIR),build/eco)
 ECO_CELL_LIMIT       ?= 300
 ECO_RESERVE_RADIUS   ?= 10
 ECO_SCRIPT           ?= flow/eco.tcl
-ECO_CORES            ?= 3
-ECO_SIGNOFF_JOBS     ?= 2
+ECO_CORES            ?= 5
+ECO_SIGNOFF_JOBS     ?= 3
 ECO_KIT_LIBERTY      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 ECO_STAGES := eco1 eco2
@@ -107,6 +107,6 @@ $(ECO_ROOT)/%/flow/final/6_final.gds: $(ECO_ROOT)/%/flow/final/6_final.odb $(ECO
 # ----------------------------------------------------------------------------
 
 # Each ECO is signed off from its patched copy, whose design, bench and
-# cases are the patched ones
-$(ECO_STAGES:%=%-signoff): %-signoff: %-route
-	cd $(ECO_ROOT)/$*/src && signoff run signoff/ssb_search_$*.toml --out ../signoff -j $(ECO_SIGNOFF_JOBS)
+# cases are the patched ones, and its own checks run on its database: see
+# signoff-eco1 and signoff-eco2 in the Makefile
+$(ECO_STAGES:%=%-signoff): %-signoff: signoff-%

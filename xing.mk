@@ -12,7 +12,13 @@ else
 CLOCK_ODB := $(CHECK_ODB)
 endif
 
-command_clock = CHECK_ODB=$(CLOCK_ODB) $(CHECK_OPENROAD) scripts/check_clock.tcl
+# The final database is judged with sign-off's extraction of it at the slow
+# corner, and a missing extraction fails the check. Any other database is
+# estimated from its global route or its placement.
+SIGNOFF_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
+CLOCK_SPEF       ?= $(if $(filter $(abspath $(CLOCK_ODB)),$(abspath $(FINAL_ODB))),$(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef)
+
+command_clock = CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/check_clock.tcl
 
 check-clock:
 	$(command_clock)
