@@ -88,24 +88,50 @@ the die.
 
 The change adds four flops and about 80 gates. The ``saturate`` run grows to
 cover the flag, and no run is added. The extra cycle is not seen at the
-ports, so the bench is unchanged by it. The cases ``saturate0`` and
-``saturate2`` are new. Their planted saturations are given in the following
-table.
+ports, so the bench is unchanged by it. The cases ``saturate0``,
+``saturate2`` and ``saturate_abort`` are new. Their planted saturations are
+given in the following table.
 
-============= ============================================= =====================
-Case          Saturation                                    Last engine update
-============= ============================================= =====================
-saturate      engine 1 in the PSS search                    not clamped
-saturate0     engine 0 in the PSS search                    clamped
-saturate2     engine 2 in the PSS search, engine 0 in the   clamped
-              SSS stage (burst 11 of every candidate)
-============= ============================================= =====================
+============== ============================================= =====================
+Case           Saturation                                    Last engine update
+============== ============================================= =====================
+saturate       engine 1 in the PSS search                    not clamped
+saturate0      engine 0 in the PSS search                    clamped
+saturate2      engine 2 in the PSS search, engine 0 in the   clamped
+               SSS stage (burst 11 of every candidate)
+saturate_abort engine 1 in the PSS search, every update of   not clamped
+               round 2 (bursts 8 to 11) at the aligned lag
+============== ============================================= =====================
 
 For ``saturate0`` and ``saturate2`` the run checks the flag at CAND_READY,
 after a write of 0, after a write of 1, 4,000 cycles later while the engines
 hold the operands of a clamped last update, and at DONE. It then checks the
 first access after ``hresetn`` (flag kept) and after ``rst_n`` (ERROR in the
 refusal window, then 0). The ``workload`` run reads the flag clear at DONE.
+
+Outside ABORT an engine cannot meet a stale clamp at LAGS = 4. After the
+last drain of every round the drain index is left at 4, which selects no
+lag, so the lanes drain 0. In the five cycles that an engine runs after its
+last update, the operand and rotated registers therefore load 0, and the
+adder sees the bank's read data plus 0 during the sort and the SSS stage. The
+SSS updates end the same way, because the operand then takes the lanes
+again. A simulation that printed each engine's registers whenever its clock
+stopped showed rotated values of 0 at every stop in the three cases above.
+
+ABORT stops the drain in place, so that the drain index and lane still
+select a lane result. The engines run three more cycles and load the next
+update of the drain, which is never written, into their rotated registers,
+and the bank's read data holds the entry read last. ``saturate_abort``
+plants root 1 unturned in every burst at trajectory 0, lag 2, with
+RATE_STEP = 0, so all four hypotheses of that lag gain about 4,040 in I per
+burst. After burst 7 their sums stand at 32,320, and the model checks that
+every update of round 2 clamps on that sum. The bench runs the case to
+CAND_READY, then starts the search again on the same buffers 21 times and
+writes ABORT 520 to 560 cycles after SEARCH, in steps of 2, across the round
+2 drain of trajectory 0, lag group 0. After each ABORT it reads STATUS,
+clears SATURATED and reads it again 200 cycles later, when it must be 0. The
+flag as read after the ABORT must be clear in the first trial and set in the
+last, so that the trials bracket the first clamped update.
 
 4. Both ECOs
 ============
@@ -198,20 +224,46 @@ registers      pass     pass     pass     pass
 
 The model tests pass on every copy, and the lags5 case passes at LAGS 5 on
 every copy. The PSS search takes 14,237 cycles on every copy, as on the
-base. An ECO 1 copy that rounds a negative tie away from zero fails the
-``rounding`` run alone. ECO 2 copies whose flag ignores the clear, ignores
-bit 6 of the write, is not sticky, leaves out the register of engine 0, 1
-or 2, or whose engine 0 register leaves out the SSS updates each fail the
+base. The ``saturate`` run ends at 4.66 ms of simulated time, below the
+bench's 5 ms watchdog. An ECO 1 copy that rounds a negative tie away from
+zero fails the ``rounding`` run alone.
+
+The ECO 2 copies in the following table were built from the patched copy
+with one line changed and run with ``scripts/bench_copy.sh`` on the
+``saturate`` run. Each fails it. The copy without the qualification was
+also run through ``signoff run --only design,bench``, where it fails the
 ``saturate`` run alone.
+
+============================================= =========================================
+Copy                                          First failure in the ``saturate`` run
+============================================= =========================================
+flag takes ``sat_i | sat_q`` and ABORT alone  SATURATED set 200 cycles after the clear,
+(no ``loop_write``, no ``loop_accumulate``)   ABORT 536 cycles after SEARCH, and in
+                                              every trial to 550
+flag ignores the clear                        ``saturate0`` after SATURATED cleared
+clear on any STATUS write, bit 6 ignored      STATUS of case ``saturate`` at DONE
+                                              (00000c10 for 00000c50)
+flag not sticky                               STATUS of case ``saturate`` at DONE
+register of engine 0 left out                 ``saturate0`` at CAND_READY
+register of engine 1 left out                 STATUS of case ``saturate`` at DONE,
+                                              and ``saturate_abort`` at CAND_READY
+register of engine 2 left out                 ``saturate2`` at CAND_READY
+engine 0 register without SSS updates         ``saturate2`` at DONE
+(``~(engine == 0 && product_sss)`` added)
+============================================= =========================================
 
 The following are not checked by the bench:
 
-- A copy whose flag takes the saturation nets without the write enable and
-  accumulate select passes the bench. In these cases the five cycles that an
-  engine runs after its last update reload its loop registers, and no stale
-  clamp was seen while the engines were gated. The qualification stays,
-  because the frozen operands meet bank read data that changes during the
-  sort.
+- A stale clamp after ``rst_n`` in mid-search. The loop registers have no
+  reset and keep the update that was in the loop stage, but no run resets the
+  engine during a clamped drain and then reads the flag.
+- A stale clamp at LAGS = 5 or 6. There the drain of the group that holds
+  lag 15 ends with the drain index below LAGS, so the lanes' result for lag
+  16 or above reaches the rotated registers after a normal end of the search
+  or of an SSS pass, and meets the read data of the sort and of the SSS
+  correlation. A run of the lags5 case at LAGS = 5 showed such nonzero
+  operands at the stops of all three engines, but that case does not
+  saturate, and the ABORT trials run at LAGS = 4 alone.
 - A write of one in the cycle of a clamped update or the cycle after it, and
   a clamped update in the cycle of ABORT, are not reached from the ports.
 - Coverage, mutants, gate-level simulation and equivalence of the ECO
