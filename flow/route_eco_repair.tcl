@@ -1,0 +1,117 @@
+# ============================================================================
+# route_eco_repair.tcl  -  one timing repair round on the routed design
+# ============================================================================
+
+set stage_input $::env(REPAIR_IN)
+set ::clock_tree_built 1
+source flow/load.tcl
+
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if {![grt::have_routes]} {
+  error "the database has no global route"
+}
+
+# Repair estimates the nets that it changes by placement, because the
+# routed database's guides no longer match every net (RSZ-0074). Both
+# corners read the one extraction, and the margins cover the difference to
+# sign-off's own.
+estimate_parasitics -placement
+read_spef -corner slow $::env(REPAIR_SPEF)
+read_spef -corner fast $::env(REPAIR_SPEF)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 2
+
+set setup_margin 0.05
+set hold_margin  0.05
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "round %s: setup %.3f ns, hold %.3f ns" $::env(REPAIR_ROUND) $setup_slack $hold_slack]
+
+proc result {changed rerouted} {
+  set output [open $::env(REPAIR_RESULT) w]
+  puts $output [list $::setup_slack $::hold_slack $changed $rerouted]
+  close $output
+}
+
+# Later rounds run only while a margin is missed, and at most three
+if {$::env(REPAIR_ROUND) > 3 ||
+    ($::env(REPAIR_ROUND) > 1 && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin)} {
+  result 0 0
+  exit
+}
+
+# Instances with their master, and each signal net's pins with their cell,
+# master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set nets_before [net_state]
+
+# Repair
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalization, and they keep a site
+# from their neighbours, whose pins would otherwise lose their access
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    dpl::set_padding_inst $inst 1 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net whose pins changed is routed again
+set rerouted 0
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "round $::env(REPAIR_ROUND): $changed cells added or resized, $rerouted nets routed again"
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+write_db $::env(REPAIR_OUT)
+result $changed $rerouted

@@ -1,0 +1,84 @@
+# ============================================================================
+# route_nets.tcl  -  detailed route and antenna repair of a changed design
+# ============================================================================
+
+# A detailed_route that stopped on DRT-1231 leaves the router unable to
+# converge in the same session (over a thousand shorts that no later round
+# removes). This script therefore runs in a session of its own: a pin
+# without an access point ends it with exit code 3 and its net appended to
+# the release list, and the caller starts it again from the last database.
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ROUTE_IN)
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3-met5 0.10
+
+# Released nets lose their wires and are routed in their guides
+set released 0
+if {[file exists $::env(ROUTE_RELEASE)]} {
+  set input [open $::env(ROUTE_RELEASE)]
+  foreach name [split [string trim [read $input]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  close $input
+}
+puts "route: $released released nets lose their wires"
+
+proc route {} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set names {}
+  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $messages] {
+    set separator [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $name [expr {$separator + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "detailed route failed: $message"
+  }
+  set output [open $::env(ROUTE_RELEASE) a]
+  puts $output [join $names "\n"]
+  close $output
+  puts "route: pins without access point on [join $names { }], released for the next session"
+  exit 3
+}
+
+route
+write_db $::env(ROUTE_OUT)
+
+# Antenna repair needs the global router's state, which an empty
+# incremental round rebuilds from the saved guides
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
+set previous -1
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violations [check_antennas]
+  puts "antenna pass $pass: $violations violations before repair"
+  if {$violations == 0 || ($previous >= 0 && $violations >= $previous)} {
+    break
+  }
+  set previous $violations
+  repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
+  route
+  write_db $::env(ROUTE_OUT)
+}
