@@ -731,99 +731,45 @@ puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 write_db $results/6_1_eco_grt.odb
 
-# Pins of nets that the ECO keeps can lose their access points when the
-# router takes the base up again (DRT-1231). Those nets lose their wires too
-# and the route is run again, each time for the pins that it names.
-proc route_changed {} {
-  global block reports
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/6_eco_route_drc.rpt -verbose 1}]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set count 0
-    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $messages] {
-      set separator [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set net [[$inst findITerm [string range $name [expr {$separator + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        touch $net
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "detailed route failed"
-    }
-    puts "route attempt $attempt: $count nets whose pins lost their access routed again"
-  }
-  error "detailed route failed four times"
+# The router and everything after it run in sessions of their own, because
+# a detailed_route that stopped on DRT-1231 cannot go on in its session
+# (route_nets.tcl). The ECO's nets and the start state go with them.
+set output [open $reports/6_eco_nets.txt w]
+puts $output [join [dict keys $touched] "\n"]
+close $output
+set output [open $reports/6_eco_start.tcl w]
+puts $output [list set start_state $start_state]
+puts $output [list set removed $removed]
+close $output
+
+# The stage's own scripts lie beside this one, which may be newer than the copy's
+set eco_scripts [file dirname [file normalize [info script]]]
+
+proc step {script settings} {
+  set script [file join $::eco_scripts $script]
+  exec env {*}$settings openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+    >@ stdout 2>@ stderr
 }
 
-route_changed
-
-# Rerouted long nets can break the antenna rule again. Repair acts on every
-# net, so it runs only when a net of the ECO breaks the rule.
-proc eco_antennas {round} {
-  set report $::reports/6_eco_antennas_$round.txt
-  check_antennas -report_file $report
-  set input [open $report]
-  set count 0
-  foreach line [split [read $input] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name] && [dict exists $::touched $name]} {
-      incr count
-    }
-  }
-  close $input
-  return $count
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [eco_antennas $round]
-  puts "antenna round $round: $violations nets of the ECO over the ratio"
-  if {$violations == 0} {
+# The router starts again after each DRT-1231 from the last database that
+# it wrote, with the nets of the pins that lost their access released
+set routed  $results/6_2_eco_route.odb
+set release $reports/6_eco_release.txt
+file delete -force $routed $release
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  set start [expr {[file exists $routed] ? $routed : "$results/6_1_eco_grt.odb"}]
+  set settings [list ROUTE_IN=$start ROUTE_OUT=$routed ROUTE_RELEASE=$release \
+                  ROUTE_DRC=$reports/6_eco_route_drc.rpt ROUTE_ANTENNA_NETS=$reports/6_eco_nets.txt]
+  if {![catch {step eco_route.tcl $settings}]} {
     break
   }
-  repair_antennas -ratio_margin 10 -allow_congestion
-  route_changed
-}
-if {![design_is_routed]} {
-  puts "the design has unrouted nets"
-}
-
-check_cell_limit "after routing"
-
-# ----------------------------------------------------------------------------
-# Fill and views
-# ----------------------------------------------------------------------------
-
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-
-utl::teeStringBegin
-check_placement -verbose
-set placement_messages [utl::teeStringEnd]
-if {[regexp {ERROR|violation} $placement_messages]} {
-  error "the placement is not legal"
-}
-
-global_connect
-check_supplies
-
-report_design_area
-
-write_db $final/6_final.odb
-write_def $final/6_final.def
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
+  if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {
+    error "the router failed: $::errorInfo"
+  }
+  puts "route attempt $attempt: pins without access point, started again"
+  if {$attempt == 6} {
+    error "the router stopped on DRT-1231 six times"
   }
 }
-write_verilog $final/6_final.v -remove_cells $physical_only
+
+step eco_finish.tcl [list ECO_ROUTED=$routed ECO_START=$reports/6_eco_start.tcl]

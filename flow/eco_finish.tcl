@@ -1,0 +1,96 @@
+# ============================================================================
+# eco_finish.tcl  -  cell count, fill and views of a routed ECO
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ECO_ROUTED)
+source $::env(ECO_START)
+
+set block   [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+set final   $::env(FLOW_DIR)/final
+file mkdir $final
+
+if {![design_is_routed]} {
+  puts "the design has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Cell count
+# ----------------------------------------------------------------------------
+
+proc cell_changes {report} {
+  global block start_state removed
+  set added 0
+  set moved 0
+  set resized 0
+  set output [open $report w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match *__fill_* $master]} {
+      continue
+    }
+    if {![dict exists $start_state $name]} {
+      incr added
+      puts $output "added    $name $master"
+      continue
+    }
+    lassign [dict get $start_state $name] start_master location orient
+    if {$start_master ne $master} {
+      incr resized
+      puts $output "resized  $name $start_master $master"
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+      puts $output "moved    $name"
+    }
+  }
+  foreach name $removed {
+    puts $output "removed  $name"
+  }
+  close $output
+  return [list $added $moved $resized [llength $removed]]
+}
+
+proc check_cell_limit {stage} {
+  lassign [cell_changes $::reports/6_eco_cells.txt] added moved resized removed_count
+  set total [expr {$added + $moved + $resized}]
+  puts [format "cells %s: %d added, %d moved, %d resized, %d removed, %d of %d allowed" \
+    $stage $added $moved $resized $removed_count $total $::env(ECO_CELL_LIMIT)]
+  if {$total > $::env(ECO_CELL_LIMIT)} {
+    error "the ECO adds, moves or resizes $total cells, more than $::env(ECO_CELL_LIMIT)"
+  }
+}
+
+check_cell_limit "after routing"
+
+# ----------------------------------------------------------------------------
+# Fill and views
+# ----------------------------------------------------------------------------
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+utl::teeStringBegin
+check_placement -verbose
+set placement_messages [utl::teeStringEnd]
+if {[regexp {ERROR|violation} $placement_messages]} {
+  error "the placement is not legal"
+}
+
+global_connect
+check_supplies
+
+report_design_area
+
+write_db $final/6_final.odb
+write_def $final/6_final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $final/6_final.v -remove_cells $physical_only
