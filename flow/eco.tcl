@@ -704,18 +704,59 @@ check_cell_limit "before routing"
 # Routing of changed nets
 # ----------------------------------------------------------------------------
 
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_state $name] &&
       [dict get $start_state $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     if {[signal_pin $iterm]} {
       touch [$iterm getNet]
     }
   }
 }
+
+# A cell beside a changed one gets new access points, which its old wires
+# may not reach (DRT-1231), so the signal nets of every unchanged cell within
+# two sites of a changed one are routed again. Clock nets keep their wires.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket     [expr {20 * $site_width}]
+set rows       [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows "[$box yMin] [expr {[$box xMin] / $bucket}]" $inst
+}
+set neighbours 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  foreach offset {-1 0 1} {
+    set key "[$box yMin] [expr {$column + $offset}]"
+    if {![dict exists $rows $key]} {
+      continue
+    }
+    foreach other [dict get $rows $key] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + 2 * $site_width < [$box xMin] || [$other_box xMin] > [$box xMax] + 2 * $site_width} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          touch $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "$neighbours nets of neighbouring cells routed again"
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -751,14 +792,13 @@ proc step {script settings} {
     >@ stdout 2>@ stderr
 }
 
-# The router starts again after each DRT-1231 from the last database that
-# it wrote, with the nets of the pins that lost their access released
+# The router starts again after each DRT-1231 from the same database, with
+# the nets of the pins that lost their access released
 set routed  $results/6_2_eco_route.odb
 set release $reports/6_eco_release.txt
 file delete -force $routed $release
 for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  set start [expr {[file exists $routed] ? $routed : "$results/6_1_eco_grt.odb"}]
-  set settings [list ROUTE_IN=$start ROUTE_OUT=$routed ROUTE_RELEASE=$release \
+  set settings [list ROUTE_IN=$results/6_1_eco_grt.odb ROUTE_OUT=$routed ROUTE_RELEASE=$release \
                   ROUTE_DRC=$reports/6_eco_route_drc.rpt ROUTE_ANTENNA_NETS=$reports/6_eco_nets.txt]
   if {![catch {step eco_route.tcl $settings}]} {
     break

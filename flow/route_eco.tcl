@@ -19,14 +19,14 @@ proc extract {database spef} {
   step flow/extract_spef.tcl [list EXTRACT_ODB=$database EXTRACT_SPEF=$spef]
 }
 
-# Route from a database, starting again after each DRT-1231 from the last
-# database that the router wrote, at most six times
+# Route from a database, starting again after each DRT-1231 from the same
+# database with the nets of the pins without access point released, at most
+# six times. A start from the router's own output stopped on DRT-0206 (R20).
 proc route {input output round} {
   set release $::reports/5_3_eco_release_$round.txt
   file delete -force $output $release
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    set start [expr {[file exists $output] ? $output : $input}]
-    set settings [list ROUTE_IN=$start ROUTE_OUT=$output ROUTE_RELEASE=$release \
+    set settings [list ROUTE_IN=$input ROUTE_OUT=$output ROUTE_RELEASE=$release \
                     ROUTE_DRC=$::reports/5_3_eco_drc.rpt]
     if {![catch {step flow/route_nets.tcl $settings}]} {
       return

@@ -84,11 +84,13 @@ repair_timing -hold -hold_margin $hold_margin
 # Only new and resized cells move in legalization, and they keep a site
 # from their neighbours, whose pins would otherwise lose their access
 set changed 0
+set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     incr changed
+    lappend changed_insts $inst
     dpl::set_padding_inst $inst 1 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -111,6 +113,47 @@ dict for {name pins} [net_state] {
     incr rerouted
   }
 }
+
+# A cell beside a changed one gets new access points, which its old wires
+# may not reach, and the router then stops on DRT-1231 when it takes one of
+# those nets up (R20: reset pins of the sorter's flops). The signal nets of
+# every unchanged cell within two sites of a changed one are routed again.
+# Clock nets keep their wires.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket     [expr {20 * $site_width}]
+set rows       [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows "[$box yMin] [expr {[$box xMin] / $bucket}]" $inst
+}
+set released 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  foreach offset {-1 0 1} {
+    set key "[$box yMin] [expr {$column + $offset}]"
+    if {![dict exists $rows $key]} {
+      continue
+    }
+    foreach other [dict get $rows $key] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] + 2 * $site_width < [$box xMin] || [$other_box xMin] > [$box xMax] + 2 * $site_width} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr released
+        }
+      }
+    }
+  }
+}
+puts "round $::env(REPAIR_ROUND): $released nets of neighbouring cells routed again"
 puts "round $::env(REPAIR_ROUND): $changed cells added or resized, $rerouted nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 write_db $::env(REPAIR_OUT)
