@@ -2,8 +2,8 @@
 # route_eco_check.tcl  -  checks of the repaired, routed design
 # ============================================================================
 
-set_thread_count $::env(NUM_CORES)
-read_db $::env(CHECK_IN)
+set stage_input [file tail $::env(CHECK_IN)]
+source flow/load.tcl
 
 utl::teeStringBegin
 check_placement -verbose
