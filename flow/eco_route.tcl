@@ -63,6 +63,9 @@ proc route {} {
 route
 write_db $::env(ROUTE_OUT)
 
+# Repair on routed wires adds diodes only. A jumper that it put on the
+# clock trunk (clock_entry_clk) left that net open in R20.
+
 # Antenna repair needs the global router's state, which an empty
 # incremental round rebuilds from the saved guides
 global_route -start_incremental
@@ -95,7 +98,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$violations == 0} {
     break
   }
-  repair_antennas -ratio_margin 10 -allow_congestion
+  repair_antennas -ratio_margin 10 -allow_congestion -diode_only
   route
   write_db $::env(ROUTE_OUT)
 }

@@ -4,5 +4,5 @@
 
 read_db $::env(EXTRACT_ODB)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(EXTRACT_SPEF)

@@ -15,8 +15,16 @@ proc step {script settings} {
     >@ stdout 2>@ stderr
 }
 
-proc extract {database spef} {
-  step flow/extract_spef.tcl [list EXTRACT_ODB=$database EXTRACT_SPEF=$spef]
+# Each corner is extracted with the kit's rules of its RC, maximum at the
+# slow corner and minimum at the fast one. One nominal extraction for both
+# left R20 at setup +0.072 ns here and -0.091 ns in sign-off.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+proc extract {database round} {
+  foreach {corner rc} {slow max fast min} {
+    step flow/extract_spef.tcl [list EXTRACT_ODB=$database EXTRACT_SPEF=$::reports/5_3_eco_${round}_$corner.spef \
+      EXTRACT_RULES=$::rules_dir/rules.openrcx.sky130A.$rc.calibre]
+  }
 }
 
 # Route from a database, starting again after each DRT-1231 from the same
@@ -41,13 +49,14 @@ proc route {input output round} {
 
 # Repair rounds
 set database $results/5_2_route.odb
-extract $database $reports/5_3_eco_0.spef
+extract $database 0
 set changed_total 0
 # A fourth round only reports the timing of the third
 for {set round 1} {$round <= 4} {incr round} {
   set result $reports/5_3_eco_round_$round.txt
   step flow/route_eco_repair.tcl [list REPAIR_IN=[file tail $database] REPAIR_OUT=$results/5_3_eco_repair_$round.odb \
-    REPAIR_SPEF=$reports/5_3_eco_[expr {$round - 1}].spef REPAIR_ROUND=$round REPAIR_RESULT=$result]
+    REPAIR_SLOW_SPEF=$reports/5_3_eco_[expr {$round - 1}]_slow.spef \
+    REPAIR_FAST_SPEF=$reports/5_3_eco_[expr {$round - 1}]_fast.spef REPAIR_ROUND=$round REPAIR_RESULT=$result]
   set input [open $result]
   lassign [read $input] setup hold changed rerouted
   close $input
@@ -57,7 +66,7 @@ for {set round 1} {$round <= 4} {incr round} {
   incr changed_total $changed
   route $results/5_3_eco_repair_$round.odb $results/5_3_eco_route_$round.odb $round
   set database $results/5_3_eco_route_$round.odb
-  extract $database $reports/5_3_eco_$round.spef
+  extract $database $round
 }
 puts "$changed_total cells added or resized on the routed design"
 

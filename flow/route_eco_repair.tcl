@@ -21,12 +21,10 @@ if {![grt::have_routes]} {
 }
 
 # Repair estimates the nets that it changes by placement, because the
-# routed database's guides no longer match every net (RSZ-0074). Both
-# corners read the one extraction, and the margins cover the difference to
-# sign-off's own.
+# routed database's guides no longer match every net (RSZ-0074)
 estimate_parasitics -placement
-read_spef -corner slow $::env(REPAIR_SPEF)
-read_spef -corner fast $::env(REPAIR_SPEF)
+read_spef -corner slow $::env(REPAIR_SLOW_SPEF)
+read_spef -corner fast $::env(REPAIR_FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2

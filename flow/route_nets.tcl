@@ -65,6 +65,9 @@ proc route {} {
 route
 write_db $::env(ROUTE_OUT)
 
+# Repair on routed wires adds diodes only. A jumper that it put on the
+# clock trunk (clock_entry_clk) left that net open in R20.
+
 # Antenna repair needs the global router's state, which an empty
 # incremental round rebuilds from the saved guides
 global_route -start_incremental
@@ -78,7 +81,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   set previous $violations
-  repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
+  repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion -diode_only
   route
   write_db $::env(ROUTE_OUT)
 }
