@@ -15,6 +15,10 @@ ECO_BASE_SYNTH    ?= $(ECO_BASE_DIR)/results/1_synth.v
 ECO_BASE_CHAINS   ?= $(ECO_BASE_DIR)/reports/3_6_scan_chains.txt
 ECO_BASE_SPEF_DIR ?= $(ECO_BASE_SIGNOFF)/parasitics
 
+# Sign-off's extraction of the base, or another of the same database
+ECO_BASE_SLOW_SPEF ?= $(ECO_BASE_SPEF_DIR)/ss_100C_1v60.spef
+ECO_BASE_FAST_SPEF ?= $(ECO_BASE_SPEF_DIR)/ff_n40C_1v95.spef
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
@@ -77,8 +81,7 @@ $(ECO_ROOT)/%/flow/final/6_final.odb: $(ECO_ROOT)/%/flow/results/6_0_patch.tcl $
 	$(MAKE) -C $(ECO_ROOT)/$*/src --no-print-directory eco-stage \
 	  FLOW_DIR=$(abspath $(ECO_ROOT)/$*/flow) ECO_NAME=$* ECO_SCRIPT=$(abspath flow/eco.tcl) \
 	  ECO_PATCH=$(abspath $<) ECO_BASE_CHAINS=$(abspath $(ECO_BASE_CHAINS)) \
-	  ECO_SLOW_SPEF=$(abspath $(ECO_BASE_SPEF_DIR)/ss_100C_1v60.spef) \
-	  ECO_FAST_SPEF=$(abspath $(ECO_BASE_SPEF_DIR)/ff_n40C_1v95.spef)
+	  ECO_SLOW_SPEF=$(abspath $(ECO_BASE_SLOW_SPEF)) ECO_FAST_SPEF=$(abspath $(ECO_BASE_FAST_SPEF))
 
 eco-stage:
 	mkdir -p $(FLOW_DIR)/logs
