@@ -141,26 +141,28 @@ RV-01  serious  2,773 router markers at the FFT store's    FFT store moved to th
                 north-west corner and the west mouth of    widened from 129 to 163 um, sparser met4      router marker; routing, drc and
                 gap 2, and 13 edges of global-route        straps (RV-04).                               lvs pass
                 overflow (R13).
-RV-02  serious  The detailed route was capped at eight     The cap is gone. Detailed routing starts only R15: clean after 32 rounds, and     passed
-                rounds, so it ended with what was left.    from a global route without overflow.         after 17 more past antenna repair
-RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R15: 208 nets for the repair after failed
-                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after).     detailed route, 50 nets left
+RV-02  serious  The detailed route was capped at eight     The cap is gone. Detailed routing starts only R20: clean after 22 rounds from a  passed
+                rounds, so it ended with what was left.    from a global route without overflow.         clean checkout, and after each of
+                                                                                                         three antenna calls
+RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R20: 230 nets after detailed       failed
+                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after).     route, 10 after three calls; 5
+                                                                                                         after the route repair stage
+                                                                                                         (R20a)
 RV-04  serious  The stock grid pitch of 27 um put a via    met4 straps of 2.4 um every 106 um, met5      R15 ir check: 0.48% on VDD, 0.49%  passed
                 stack through met2 and met3 on every rail  straps every 54.4 um, sized from the 3% drop  on VSS; met2 and met3 resource
                 every 27 um, for 0.34% of drop against 3%. budget (specification, section 10.2).         +10% and +4%
-RV-05  serious  Clock insertion 5.101 ns and skew 1.390 ns Clock gates at the cluster level, leaves      check-clock on R15's routed        open
-                (limits 3.5 and 0.7), 9,142 clock pins     sized for the tt bar (clock tree study).      design (3.091 and 0.507 ns, older
-                over 150 ps at tt and port skew 0.585 ns   Branch and trunk nets stay on met3 to met5,   tree); tt bar met at global route
-                (R13); 427 gate clones (R14).              because met5 alone overflowed.                parasitics (R16), not yet routed
-RV-06  serious  Setup -0.621 ns in the SSS unit through    The SSS unit's wide adders are mapped apart   R18: +0.034 ns after the tree,     open
-                twelve maj3 carry cells into sedfxbp_1     as carry trees in synthesis (R17).            -0.170 ns at global route; routed
-                enable flops with 0.89 ns of setup.                                                      slack of the next pass
-RV-07  minor    Hold -0.010 ns on 3 endpoints after repair A timing repair stage on the routed database  R15 hold passes without it; the     open
-                at 0.05 ns before detailed route.          with extracted parasitics, before fill.       stage's trial did not finish
-RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R15: no SCE pin or SRAM output     open
-                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    over its limit, scan inputs
-                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12).           buffered; 336 slew and 29
-                                                                                                         capacitance misses remain
+RV-05  serious  Clock insertion 5.101 ns and skew 1.390 ns Clock gates at the cluster level, leaves      check-clock on R20a's routed       passed
+                (limits 3.5 and 0.7), 9,142 clock pins     sized for the tt bar (clock tree study).      design with sign-off's extraction:
+                over 150 ps at tt and port skew 0.585 ns   Branch and trunk nets stay on met3 to met5,   2.881 and 0.511 ns; tt bar met
+                (R13); 427 gate clones (R14).              because met5 alone overflowed.
+RV-06  serious  Setup -0.621 ns in the SSS unit through    The SSS unit's wide adders are mapped apart   R20a sign-off: -0.091 ns, 12       open
+                twelve maj3 carry cells into sedfxbp_1     as carry trees in synthesis (R17).            endpoints in the peak sorter, none
+                enable flops with 0.89 ns of setup.                                                      in the SSS unit
+RV-07  minor    Hold -0.010 ns on 3 endpoints after repair A timing repair stage on the routed database  R20a sign-off after the route      passed
+                at 0.05 ns before detailed route.          with extracted parasitics, before fill.       repair stage: hold +0.055 ns
+RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R20a sign-off: 369 slew and 11     open
+                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    capacitance misses at ss, worst in
+                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12).           the SSS unit
 RV-09  minor    Six mutant survivors judged by reading     SBY proofs of equivalence (make               five proved equivalent; mutant 23  open
                 only, and IM-02 without a failing test.    mutant-proofs) and a lane-abort bench run     only with trajectories held during
                                                            (make bench-abort-broken, IM-02).             a search, which the interface
@@ -171,3 +173,29 @@ RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL
                                                                                                          flow half sets the time
 ====== ======== ========================================== ============================================= ================================== ==========
 
+4. Findings of the release pass
+================================
+
+Run R20 and its route repair stage showed the faults in the following table.
+
+====== ======== ========================================== ============================================= ================================== ==========
+Id     Severity Failing case                               Fix                                           Covered by                         State
+====== ======== ========================================== ============================================= ================================== ==========
+RV-11  serious  The route repair stage's router stopped on Each step of the stage runs in a session of   R20a: router clean after one       passed
+                DRT-1231 and, called again in its session, its own. The router restarts from the         restart
+                ended at 1,116 markers with no progress    pre-route database with the nets of pins
+                (R20).                                     without an access point released (6da42fe,
+                                                           514df7a). The ECO stage does the same.
+RV-12  serious  Antenna repair on routed wires put a       Repair on routed wires adds diodes only       sign-off of R20b, not yet run      open
+                jumper on the clock trunk and left         (3067318).
+                clock_entry_clk open, so routing, lvs, drc
+                and parasitics fail (R20a).
+RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   sign-off of R20b, not yet run      open
+                ns with one nominal extraction where       maximum RC rules and the fast one with the
+                sign-off read -0.091 ns, and missed 369    minimum rules (3067318).
+                slews at ss (R20a).
+RV-14  minor    Engine 0's loop stage has 1.331 ns of      None yet.                                     check-eco on the final database    open
+                slack with extracted wires, against the
+                1.5 ns that the ECOs need (R20a,
+                check-eco).
+====== ======== ========================================== ============================================= ================================== ==========

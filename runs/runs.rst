@@ -36,4 +36,6 @@ R16   e70a92c    global route     -0.681     -8.1       0.051     1          -  
 R17   e6afb14    synthesis        0.845      -          -         -          -     669,576      r17_synthesis_study
 R18   afad557    global route     -0.170     -0.7       0.038     0          -     669,576      r15_floorplan_trial
 R19   2d33ec3    detailed route   -0.170     -0.7       0.038     0          -     669,576      r19_clean_pass
+R20   310cab6    detailed route   -0.170     -0.7       0.038     0          0     669,576      r20_release_pass
+R20a  3055f7e    sign-off         -0.091     -0.4       0.055     0          2     669,576      r20_release_pass
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

@@ -1,15 +1,15 @@
 name,figure,value
 ssb_search,bench_pss_cycles,14237
-ssb_search,cell_area_um2,813443
+ssb_search,cell_area_um2,819123
 ssb_search,core_area_um2,3.69707e+06
 ssb_search,die_area_um2,3.77907e+06
-ssb_search,excepted_endpoints,6128
-ssb_search,exceptions,20
-ssb_search,hold_slack_ns,-0.010234
+ssb_search,excepted_endpoints,2136
+ssb_search,exceptions,21
+ssb_search,hold_slack_ns,0.055049
 ssb_search,max_delays_ns,10
 ssb_search,period_ns,13.333
-ssb_search,power_mw,112.755
-ssb_search,setup_slack_ns,-1.88704
-ssb_search,synth_cells,70187
-ssb_search,timed_endpoints,55177
-ssb_search,wire_length_um,3.54311e+06
+ssb_search,power_mw,115.697
+ssb_search,setup_slack_ns,-0.09141
+ssb_search,synth_cells,70046
+ssb_search,timed_endpoints,53339
+ssb_search,wire_length_um,3.48256e+06
