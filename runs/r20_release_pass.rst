@@ -190,11 +190,32 @@ router restarted once on the base's DRT-1231 at ``u_sort/cand_mag[40]``
 and then stopped on DRT-0206, because the base's clock trunk was already
 open. Neither ECO reached fill or sign-off on R20a.
 
-7. Not run
+7. Hand-off views of R20a
+=========================
+
+``make handoff`` built the base's views from R20a's final database with
+sign-off's extraction, and ``check-handoff`` passed on them (14 views
+complete and consistent). Its summary lines are the following:
+
+.. code-block:: text
+
+   liberty     ss_100C_1v60: 51 registered outputs, worst clock-to-output 5.366 ns at scan_out[3]
+   liberty     tt_025C_1v80: 51 registered outputs, worst clock-to-output 2.941 ns at scan_out[14]
+   liberty     ff_n40C_1v95: 51 registered outputs, worst clock-to-output 1.884 ns at scan_out[14]
+   timing      ss_100C_1v60: setup -0.091 ns, hold 0.376 ns, parasitics signoff
+   timing      tt_025C_1v80: setup 4.862 ns, hold 0.140 ns, parasitics signoff
+   timing      ff_n40C_1v95: setup 5.238 ns, hold 0.055 ns, parasitics signoff
+   check ir    pass (0.49325 % on VDD, 0.50325 % on VSS)
+
+The slow setup and fast hold figures equal sign-off's. The manifest names
+the checkout's commit (08ba68c), not the one whose stage built the
+database. The views are not for hand-off, because R20a is not signed off.
+
+8. Not run
 ==========
 
 - The second start of the route repair stage with per-corner extraction
   and diode-only antenna repair (R20b) was still running when this record
   was written.
 - Neither ECO revision has a routed database or a sign-off run.
-- The hand-off views were not built from a routed revision.
+- No hand-off view of an ECO revision was built.

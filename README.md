@@ -70,10 +70,12 @@ Open:
   limit, and stopped on the base's open trunk (DRT-0206). No ECO revision
   is routed or signed off, and `make signoff`, which now builds and signs
   off the base and both ECOs, has not run whole. Release 1.0 is not made.
-- Hand-off: `make handoff` and `check-handoff` have run only on an
-  unrouted copy with estimated parasitics. The integration notes are in
-  `doc/integration.rst`, and their 1.0% IR share per rail is an
-  allocation, not a measured figure.
+- Hand-off: `make handoff` built the base's views from R20a with
+  sign-off's extraction, and `check-handoff` passed on them; their slow
+  setup and fast hold equal sign-off's. They are not for hand-off, since
+  R20a is not signed off, and no ECO revision has views. The integration
+  notes are in `doc/integration.rst`, and their 1.0% IR share per rail is
+  an allocation (R20a measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
   a search, which the interface leaves undefined (verification document,
   section 5).
