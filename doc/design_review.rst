@@ -173,6 +173,7 @@ RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL
                                                                                                          flow half sets the time
 ====== ======== ========================================== ============================================= ================================== ==========
 
+
 4. Findings of the release pass
 ================================
 
@@ -181,18 +182,19 @@ Run R20 and its route repair stage showed the faults in the following table.
 ====== ======== ========================================== ============================================= ================================== ==========
 Id     Severity Failing case                               Fix                                           Covered by                         State
 ====== ======== ========================================== ============================================= ================================== ==========
-RV-11  serious  The route repair stage's router stopped on Each step of the stage runs in a session of   R20a: router clean after one       passed
-                DRT-1231 and, called again in its session, its own. The router restarts from the         restart
+RV-11  serious  The route repair stage's router stopped on Each step of the stage runs in a session of   R20a and R20b: router clean after  passed
+                DRT-1231 and, called again in its session, its own. The router restarts from the         one restart in each round
                 ended at 1,116 markers with no progress    pre-route database with the nets of pins
                 (R20).                                     without an access point released (6da42fe,
                                                            514df7a). The ECO stage does the same.
-RV-12  serious  Antenna repair on routed wires put a       Repair on routed wires adds diodes only       sign-off of R20b, not yet run      open
-                jumper on the clock trunk and left         (3067318).
-                clock_entry_clk open, so routing, lvs, drc
-                and parasitics fail (R20a).
-RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   sign-off of R20b, not yet run      open
-                ns with one nominal extraction where       maximum RC rules and the fast one with the
-                sign-off read -0.091 ns, and missed 369    minimum rules (3067318).
+RV-12  serious  The route repair stage left the clock      Antenna repair on routed wires adds diodes    R20b: open again in round 1        open
+                trunk clock_entry_clk open, so routing,    only (3067318), which did not help: R20b lost
+                lvs, drc and parasitics fail (R20a). The   the same run with no jumper and no diode on
+                router took up both ends of the trunk and  the net. The cause in the router is not
+                left its met4 run as a point.              found.
+RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   R20b: -0.379 ns before repair,     open
+                ns with one nominal extraction where       maximum RC rules and the fast one with the    -0.028 ns after one round; no
+                sign-off read -0.091 ns, and missed 369    minimum rules (3067318).                      sign-off yet
                 slews at ss (R20a).
 RV-14  minor    Engine 0's loop stage has 1.331 ns of      None yet.                                     check-eco on the final database    open
                 slack with extracted wires, against the

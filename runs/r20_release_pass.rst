@@ -211,11 +211,39 @@ The slow setup and fast hold figures equal sign-off's. The manifest names
 the checkout's commit (08ba68c), not the one whose stage built the
 database. The views are not for hand-off, because R20a is not signed off.
 
-8. Not run
+8. Route repair stage with per-corner extraction (R20b)
+=======================================================
+
+The stage of 3067318 ran again on R20's routed database, with the slow
+corner extracted at maximum RC and the fast corner at minimum RC, and
+antenna repair by diodes only. Its rounds are given in the following
+table.
+
+======= ============= ============ ============ ================= ==============
+Round   Setup (ns)    TNS (ns)     Hold (ns)    Cells changed     Antenna nets
+======= ============= ============ ============ ================= ==============
+before  -0.379        -8.39        0.036        -                 -
+1       -0.028        -0.03        0.055        80 (205 nets)     29, 6, 1
+2       -             -            -            3 (10 nets)       -
+======= ============= ============ ============ ================= ==============
+
+Each round's router restarted once on the DRT-1231 of ``net6556``. The
+second round's router then stopped on DRT-0206, because ``clock_entry_clk``
+was already open in the first round's output, with no jumper put on it and
+no diode on it. In that output the router had taken up both ends of the
+trunk and left its 464 um met4 run as a point at (1,625.18, 1,104.00) um,
+as in R20a. The open therefore comes from the router in a session loaded
+from a saved database, not from the jumper, and RV-12 stays open. R20b
+reached neither fill nor sign-off.
+
+The per-corner extraction read the slow corner 0.197 ns worse than the
+nominal one on the same database, and one repair round took setup from
+-0.379 ns to -0.028 ns with hold at 0.055 ns.
+
+9. Not run
 ==========
 
-- The second start of the route repair stage with per-corner extraction
-  and diode-only antenna repair (R20b) was still running when this record
-  was written.
+- R20b stopped in its second round, so no database of the current stage
+  has been signed off.
 - Neither ECO revision has a routed database or a sign-off run.
 - No hand-off view of an ECO revision was built.

@@ -55,14 +55,16 @@ Closed, with the run that shows it:
 
 Open:
 
-- The route repair stage of R20a left the clock trunk `clock_entry_clk`
-  open, after its antenna repair put a jumper on it. The stage now adds
-  diodes only and extracts each corner with the kit's RC rules (3067318).
-  Its run on R20's routed database (R20b) had not finished when this was
-  written, so no figure above comes from it.
+- The route repair stage leaves the clock trunk `clock_entry_clk` open:
+  its router takes up both ends of the trunk and leaves the 464 um met4 run
+  as a point (R20a, and R20b without any jumper or diode on the net). The
+  cause in the router is not found (design review, RV-12). R20b stopped on
+  it in its second round, so no figure above comes from the current stage.
 - Setup misses by 0.091 ns in the peak sorter and 369 slews are over their
-  limit at ss (R20a), because the stage judged them with one nominal
-  extraction.
+  limit at ss (R20a), because that stage judged them with one nominal
+  extraction. The stage now extracts each corner with the kit's RC rules
+  (3067318), and its first round in R20b took setup from -0.379 ns to
+  -0.028 ns by its own extraction, not yet signed off.
 - Antennas: 5 nets after the stage's three repair calls (R20a).
 - ECO readiness: engine 0's loop stage has 1.331 ns of slack against
   1.5 ns with extracted wires (R20a).
