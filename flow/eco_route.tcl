@@ -31,7 +31,23 @@ if {[file exists $::env(ROUTE_RELEASE)]} {
 }
 puts "route: $released released nets lose their wires"
 
+# Nets with a non-default rule (the clock trunk and branches) lose their
+# wires before each call and are routed whole. Given the trunk's old wires,
+# the router took up both ends and left its met4 run as a point (R20a,
+# R20b); routed whole from its guides, the run stayed in one piece.
+proc release_rule_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "route: $count nets with a non-default rule routed whole"
+}
+
 proc route {} {
+  release_rule_nets
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(ROUTE_DRC) -verbose 1} message]
   set messages [utl::teeStringEnd]
