@@ -187,11 +187,11 @@ RV-11  serious  The route repair stage's router stopped on Each step of the stag
                 ended at 1,116 markers with no progress    pre-route database with the nets of pins
                 (R20).                                     without an access point released (6da42fe,
                                                            514df7a). The ECO stage does the same.
-RV-12  serious  The route repair stage left the clock      Antenna repair on routed wires adds diodes    R20b: open again in round 1        open
-                trunk clock_entry_clk open, so routing,    only (3067318), which did not help: R20b lost
-                lvs, drc and parasitics fail (R20a). The   the same run with no jumper and no diode on
-                router took up both ends of the trunk and  the net. The cause in the router is not
-                left its met4 run as a point.              found.
+RV-12  serious  The route repair stage left the clock      Diode-only antenna repair (3067318) did not   probe from R20b's round-1          open
+                trunk clock_entry_clk open, so routing,    help (R20b). Nets with a non-default rule now database: run in one piece; R20c
+                lvs, drc and parasitics fail (R20a). The   lose their wires before each router call and  not yet ended
+                router took up both ends of the trunk and  are routed whole (5ba0cd2).
+                left its met4 run as a point.
 RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   R20b: -0.379 ns before repair,     open
                 ns with one nominal extraction where       maximum RC rules and the fast one with the    -0.028 ns after one round; no
                 sign-off read -0.091 ns, and missed 369    minimum rules (3067318).                      sign-off yet

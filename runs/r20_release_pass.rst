@@ -240,6 +240,16 @@ The per-corner extraction read the slow corner 0.197 ns worse than the
 nominal one on the same database, and one repair round took setup from
 -0.379 ns to -0.028 ns with hold at 0.055 ns.
 
+Two probes started from R20b's first pre-route database, in a session of
+their own, with the reset net of the DRT-1231 released. With an empty
+incremental global route ahead of the router, the trunk's met4 run was
+again a point after the router ended clean. With the trunk's wires also
+removed, the router ended clean and the run stayed in one piece (met4 from
+1,095.82 um to 1,567.74 um with one jog). The routers of both stages now
+route the nets with a non-default rule whole before each call (5ba0cd2).
+A third start of the stage (R20c) began at 01:07 and had not ended when
+this record was written.
+
 9. Not run
 ==========
 

@@ -57,9 +57,11 @@ Open:
 
 - The route repair stage leaves the clock trunk `clock_entry_clk` open:
   its router takes up both ends of the trunk and leaves the 464 um met4 run
-  as a point (R20a, and R20b without any jumper or diode on the net). The
-  cause in the router is not found (design review, RV-12). R20b stopped on
-  it in its second round, so no figure above comes from the current stage.
+  as a point (R20a, and R20b without any jumper or diode on the net). R20b
+  stopped on it in its second round. Routed whole from its guides, the
+  trunk stayed in one piece in a probe, so the routers now route the nets
+  with a non-default rule whole before each call (5ba0cd2, design review
+  RV-12). No figure above comes from the current stage.
 - Setup misses by 0.091 ns in the peak sorter and 369 slews are over their
   limit at ss (R20a), because that stage judged them with one nominal
   extraction. The stage now extracts each corner with the kit's RC rules
