@@ -247,8 +247,13 @@ again a point after the router ended clean. With the trunk's wires also
 removed, the router ended clean and the run stayed in one piece (met4 from
 1,095.82 um to 1,567.74 um with one jog). The routers of both stages now
 route the nets with a non-default rule whole before each call (5ba0cd2).
-A third start of the stage (R20c) began at 01:07 and had not ended when
-this record was written.
+A third start of the stage (R20c) began at 01:07 with that change. After
+its first router call the trunk's met4 run was in one piece. Its first
+round changed 80 cells, its antenna calls took 29 nets to 9 to 4, and its
+extraction then read setup -0.025 ns (TNS -0.03 ns) and hold 0.054 ns. The
+second round stopped in timing repair on RSZ-0074 (``u_sort/net4270``, a
+global route that reaches 6 of its 7 pins), so R20c reached neither fill
+nor sign-off.
 
 9. Not run
 ==========

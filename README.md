@@ -61,7 +61,11 @@ Open:
   stopped on it in its second round. Routed whole from its guides, the
   trunk stayed in one piece in a probe, so the routers now route the nets
   with a non-default rule whole before each call (5ba0cd2, design review
-  RV-12). No figure above comes from the current stage.
+  RV-12). With it, R20c kept the trunk whole after its first router call,
+  read setup -0.025 ns and hold 0.054 ns after one round by its own
+  extraction, and stopped in its second round on RSZ-0074 (a global route
+  of `u_sort/net4270` that reaches 6 of 7 pins). No figure above comes
+  from the current stage.
 - Setup misses by 0.091 ns in the peak sorter and 369 slews are over their
   limit at ss (R20a), because that stage judged them with one nominal
   extraction. The stage now extracts each corner with the kit's RC rules
