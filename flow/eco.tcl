@@ -6,6 +6,7 @@
 set stage_input 6_0_base.odb
 set ::clock_tree_built 1
 source flow/load.tcl
+source [file join [file dirname [file normalize [info script]]] guides.tcl]
 
 set block     [ord::get_db_block]
 set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,6 +25,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {![grt::have_routes]} {
   error "the base database has no global route"
 }
+
+refresh_guides
 
 # ----------------------------------------------------------------------------
 # Parasitics of the base

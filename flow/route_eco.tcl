@@ -30,9 +30,14 @@ proc extract {database round} {
 # Route from a database, starting again after each DRT-1231 from the same
 # database with the nets of the pins without access point released, at most
 # six times. A start from the router's own output stopped on DRT-0206 (R20).
+# The list of released nets holds for all rounds: the routers of R20a,
+# R20b and R20c each stopped on the same reset pin of u_sort/cand_mag[40]
+# in their first call, after eight minutes of pin access.
+set release $reports/5_3_eco_release.txt
+file delete -force $release
 proc route {input output round} {
-  set release $::reports/5_3_eco_release_$round.txt
-  file delete -force $output $release
+  set release $::release
+  file delete -force $output
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
     set settings [list ROUTE_IN=$input ROUTE_OUT=$output ROUTE_RELEASE=$release \
                     ROUTE_DRC=$::reports/5_3_eco_drc.rpt]
@@ -58,7 +63,7 @@ for {set round 1} {$round <= 4} {incr round} {
     REPAIR_SLOW_SPEF=$reports/5_3_eco_[expr {$round - 1}]_slow.spef \
     REPAIR_FAST_SPEF=$reports/5_3_eco_[expr {$round - 1}]_fast.spef REPAIR_ROUND=$round REPAIR_RESULT=$result]
   set input [open $result]
-  lassign [read $input] setup hold changed rerouted
+  lassign [read $input] setup hold changed rerouted loop
   close $input
   if {$rerouted == 0} {
     break

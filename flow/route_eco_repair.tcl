@@ -5,6 +5,7 @@
 set stage_input $::env(REPAIR_IN)
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/guides.tcl
 
 set block [ord::get_db_block]
 
@@ -20,6 +21,8 @@ if {![grt::have_routes]} {
   error "the database has no global route"
 }
 
+refresh_guides
+
 # Repair estimates the nets that it changes by placement, because the
 # routed database's guides no longer match every net (RSZ-0074)
 estimate_parasitics -placement
@@ -33,17 +36,38 @@ set setup_margin 0.05
 set hold_margin  0.05
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "round %s: setup %.3f ns, hold %.3f ns" $::env(REPAIR_ROUND) $setup_slack $hold_slack]
+
+# The loop stage of each combiner engine keeps 1.5 ns of slack for the
+# rounding that ECO 1 adds to it (check-eco). R20a's repair, which knew no
+# such target, left engine 0 at 1.331 ns in sign-off's extraction, and
+# R20c's round 1 at 1.308 ns in the stage's own. Repair therefore sees
+# these endpoints under a maximum delay of the period less 1.6 ns, which
+# reads as the clock check with 1.6 ns taken off its slack (a probe on
+# R20c's round-1 database: 1.308 ns becomes -0.242 ns with 1.55 ns taken
+# off). The constraint lives in this session only; sign-off and the
+# hand-off views keep the project's constraints.
+set loop_pins   [get_pins {u_comb/g_engine[*].write_*/D}]
+set loop_target 1.6
+if {[llength $loop_pins] == 0} {
+  error "no loop stage endpoints found"
+}
+set loop_slack 1e9
+foreach pin $loop_pins {
+  set loop_slack [expr {min($loop_slack, [get_property $pin slack_max])}]
+}
+puts [format "round %s: setup %.3f ns, hold %.3f ns, loop stage %.3f ns" $::env(REPAIR_ROUND) \
+        $setup_slack $hold_slack $loop_slack]
 
 proc result {changed rerouted} {
   set output [open $::env(REPAIR_RESULT) w]
-  puts $output [list $::setup_slack $::hold_slack $changed $rerouted]
+  puts $output [list $::setup_slack $::hold_slack $changed $rerouted $::loop_slack]
   close $output
 }
 
 # Later rounds run only while a margin is missed, and at most three
 if {$::env(REPAIR_ROUND) > 3 ||
-    ($::env(REPAIR_ROUND) > 1 && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin)} {
+    ($::env(REPAIR_ROUND) > 1 && $setup_slack >= $setup_margin && $hold_slack >= $hold_margin &&
+     $loop_slack >= $loop_target)} {
   result 0 0
   exit
 }
@@ -72,6 +96,8 @@ proc net_state {} {
 set nets_before [net_state]
 
 # Repair
+set period [get_property [get_clocks clk] period]
+set_max_delay [expr {$period - $loop_target}] -to $loop_pins
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -match_cell_footprint

@@ -89,8 +89,11 @@ write_db $::env(ROUTE_OUT)
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
+# Each pass costs a few minutes of routing and R20c's still gained in its
+# third (29, 9 and 4 nets before its passes), so up to five run while the
+# count falls
 set previous -1
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
   set violations [check_antennas]
   puts "antenna pass $pass: $violations violations before repair"
   if {$violations == 0 || ($previous >= 0 && $violations >= $previous)} {
