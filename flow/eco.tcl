@@ -631,6 +631,15 @@ if {[info exists ::env(ECO_SLOW_SPEF)] && $::env(ECO_SLOW_SPEF) ne ""} {
   unsuppress_message STA 1648
   unsuppress_message STA 1650
 }
+# The loop stage of each engine is repaired to 1.6 ns of slack, as in the
+# base's route repair stage, so that the revision keeps the 1.5 ns that
+# check-eco asks of it where its new cells allow (a maximum delay of the
+# period less 1.6 ns reads as the clock check less 1.6 ns; this session only)
+set loop_pins [get_pins {u_comb/g_engine[*].write_*/D}]
+if {[llength $loop_pins] == 0} {
+  error "no loop stage endpoints found"
+}
+set_max_delay [expr {[get_property [get_clocks clk] period] - 1.6}] -to $loop_pins
 set repair_state [placement_state]
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
@@ -638,6 +647,9 @@ repair_timing -hold -hold_margin 0.05
 puts "timing after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+unset_path_exceptions -setup -to $loop_pins
+puts "timing after repair without the loop stage target"
+report_worst_slack -max -digits 3
 foreach object $held {
   $object setDoNotTouch 0
 }

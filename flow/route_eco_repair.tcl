@@ -32,7 +32,12 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 2
 
-set setup_margin 0.05
+# Sign-off extracts with rules of its own: with one nominal extraction R20a
+# read +0.072 ns here and -0.091 ns in sign-off, so setup is repaired to
+# 0.1 ns, and slew and capacitance to 20% under their limits (R20a: 369 pins
+# over the slew limit at ss in sign-off; R20c's repair found 70 nets over
+# in round 1 and 12 still over in round 2)
+set setup_margin 0.1
 set hold_margin  0.05
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -100,7 +105,7 @@ set period [get_property [get_clocks clk] period]
 set_max_delay [expr {$period - $loop_target}] -to $loop_pins
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
