@@ -2,8 +2,11 @@
 # eco_finish.tcl  -  cell count, fill and views of a routed ECO
 # ============================================================================
 
-set_thread_count $::env(NUM_CORES)
-read_db $::env(ECO_ROUTED)
+# The views and the stage's procedures (check_supplies) come with the
+# copy's load script, as in the base's last check session
+set stage_input [file tail $::env(ECO_ROUTED)]
+set ::clock_tree_built 1
+source flow/load.tcl
 source $::env(ECO_START)
 
 set block   [ord::get_db_block]
