@@ -94,9 +94,14 @@ foreach name [split [string trim [read $input]] "\n"] {
 }
 close $input
 
-proc eco_antennas {pass} {
+# Every net over the ratio counts, not only the ECO's: the neighbours'
+# nets that the stage routes again, and nets that the router rips up in its
+# repair, break the rule too. A probe of ECO 1 on R20a's database ended with
+# none of its 498 nets over the ratio and 44 nets over it in sign-off. The
+# diodes count among the ECO's added cells.
+proc antennas {pass} {
   set report [file rootname $::env(ROUTE_DRC)]_antennas_$pass.txt
-  check_antennas -report_file $report
+  set total [check_antennas -report_file $report]
   set input [open $report]
   set count 0
   foreach line [split [read $input] "\n"] {
@@ -105,15 +110,17 @@ proc eco_antennas {pass} {
     }
   }
   close $input
-  return $count
+  puts "antenna pass $pass: $total nets over the ratio, $count of them the ECO's"
+  return $total
 }
 
+set previous -1
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set violations [eco_antennas $pass]
-  puts "antenna pass $pass: $violations nets of the ECO over the ratio"
-  if {$violations == 0} {
+  set violations [antennas $pass]
+  if {$violations == 0 || ($previous >= 0 && $violations >= $previous)} {
     break
   }
+  set previous $violations
   repair_antennas -ratio_margin 10 -allow_congestion -diode_only
   route
   write_db $::env(ROUTE_OUT)

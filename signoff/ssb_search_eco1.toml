@@ -28,8 +28,8 @@ gds   = "../flow/final/6_final.gds"
 [frozen]
 start  = "../flow/results/6_0_base.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_comb/g_engine*guard_*", "u_comb/_*"]
-reason = "The six guard flops (u_comb/g_engine*guard_*) join existing clock leaves. ECO 1 replaces the loop adder and its saturation in each combiner engine, whose gates synthesis names u_comb/_N_."
+except = ["u_comb/_*"]
+reason = "ECO 1 replaces the loop adder and its saturation in each combiner engine, whose gates synthesis names u_comb/_N_; the new gates are added cells (eco1_cell_N) and no register is added."
 
 # ------------------------------------------------------------------------------
 # ECO size
