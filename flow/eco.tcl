@@ -591,6 +591,80 @@ proc legalize {} {
 legalize
 
 # ----------------------------------------------------------------------------
+# Tap buffers
+# ----------------------------------------------------------------------------
+
+# A base net that the patch gives new data loads far from its driver would
+# carry their wire on a base path that repair may not touch: in a probe of
+# ECO 2 on R20a's database the write qualification of engine 1 took its
+# forward_loop register to 0.102 pF and 1.7 ns, and the loop stage from
+# 1.516 ns to 0.678 ns. Such loads hang on a new buffer at the driver,
+# which repair may then size and buffer on. Clock, reset and scan pins keep
+# their nets.
+set tap_limit [expr {40 * $dbu}]
+# Buffers go in under the placement estimate alone: with the base's read
+# extraction loaded, insert_buffer stops on EST-0104
+estimate_parasitics -placement
+set taps 0
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[dict exists $new_names [[$iterm getInst] getName]] &&
+              [[$iterm getMTerm] getName] ni {CLK GATE RESET_B SET_B SCE SCD}} {
+      lappend far $iterm
+    }
+  }
+  if {$driver eq "" || [llength $far] == 0 || [dict exists $new_names [$driver getName]]} {
+    continue
+  }
+  lassign [centre $driver] dx dy
+  set loads {}
+  set first ""
+  foreach iterm $far {
+    lassign [centre [$iterm getInst]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $tap_limit} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$first eq ""} {
+        set first $iterm
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] -load_pins $loads \
+    -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] -buffer_name ${eco_name}_tap
+  set tap_net [$first getNet]
+  foreach iterm [$tap_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend new_cells [$iterm getInst]
+      dict set new_names [[$iterm getInst] getName] 1
+    }
+  }
+  touch $net
+  touch $tap_net
+  incr taps
+}
+puts "ECO taps: $taps base nets give their far new loads to a buffer"
+if {$taps > 0} {
+  legalize
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair of the changed logic
 # ----------------------------------------------------------------------------
 
