@@ -144,25 +144,29 @@ RV-01  serious  2,773 router markers at the FFT store's    FFT store moved to th
 RV-02  serious  The detailed route was capped at eight     The cap is gone. Detailed routing starts only R20: clean after 22 rounds from a  passed
                 rounds, so it ended with what was left.    from a global route without overflow.         clean checkout, and after each of
                                                                                                          three antenna calls
-RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R20: 230 nets after detailed       failed
-                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after).     route, 10 after three calls; 5
-                                                                                                         after the route repair stage
-                                                                                                         (R20a)
+RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R21 sign-off: 4 nets (two on met5  failed
+                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after);     with diodes, two on met3 without);
+                                                           diode-only repair passes after each route of  10 after detailed route in R20
+                                                           the route repair stage, up to five while the
+                                                           count falls.
 RV-04  serious  The stock grid pitch of 27 um put a via    met4 straps of 2.4 um every 106 um, met5      R15 ir check: 0.48% on VDD, 0.49%  passed
                 stack through met2 and met3 on every rail  straps every 54.4 um, sized from the 3% drop  on VSS; met2 and met3 resource
                 every 27 um, for 0.34% of drop against 3%. budget (specification, section 10.2).         +10% and +4%
-RV-05  serious  Clock insertion 5.101 ns and skew 1.390 ns Clock gates at the cluster level, leaves      check-clock on R20a's routed       passed
-                (limits 3.5 and 0.7), 9,142 clock pins     sized for the tt bar (clock tree study).      design with sign-off's extraction:
-                over 150 ps at tt and port skew 0.585 ns   Branch and trunk nets stay on met3 to met5,   2.881 and 0.511 ns; tt bar met
+RV-05  serious  Clock insertion 5.101 ns and skew 1.390 ns Clock gates at the cluster level, leaves      check-clock on R21's routed design passed
+                (limits 3.5 and 0.7), 9,142 clock pins     sized for the tt bar (clock tree study).      with sign-off's extraction: 3.178
+                over 150 ps at tt and port skew 0.585 ns   Branch and trunk nets stay on met3 to met5,   and 0.512 ns; clocks check passes
                 (R13); 427 gate clones (R14).              because met5 alone overflowed.
-RV-06  serious  Setup -0.621 ns in the SSS unit through    The SSS unit's wide adders are mapped apart   R20a sign-off: -0.091 ns, 12       open
-                twelve maj3 carry cells into sedfxbp_1     as carry trees in synthesis (R17).            endpoints in the peak sorter, none
-                enable flops with 0.89 ns of setup.                                                      in the SSS unit
+RV-06  serious  Setup -0.621 ns in the SSS unit through    The SSS unit's wide adders are mapped apart   R21 sign-off: setup +0.083 ns at   passed
+                twelve maj3 carry cells into sedfxbp_1     as carry trees in synthesis (R17); the route  ss in both modes
+                enable flops with 0.89 ns of setup.        repair stage repairs setup to 0.1 ns on its
+                                                           own per-corner extraction.
 RV-07  minor    Hold -0.010 ns on 3 endpoints after repair A timing repair stage on the routed database  R20a sign-off after the route      passed
                 at 0.05 ns before detailed route.          with extracted parasitics, before fill.       repair stage: hold +0.055 ns
-RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R20a sign-off: 369 slew and 11     open
-                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    capacitance misses at ss, worst in
-                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12).           the SSS unit
+RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R21 sign-off: no capacitance miss; open
+                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    5 slew pins at ss on one net
+                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12); the route (u_sss/_14015_/Y, 1.817 ns against
+                                                           repair stage repairs slew and capacitance to  1.492 ns)
+                                                           20% under their limits.
 RV-09  minor    Six mutant survivors judged by reading     SBY proofs of equivalence (make               five proved equivalent; mutant 23  open
                 only, and IM-02 without a failing test.    mutant-proofs) and a lane-abort bench run     only with trajectories held during
                                                            (make bench-abort-broken, IM-02).             a search, which the interface
@@ -177,7 +181,8 @@ RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL
 4. Findings of the release pass
 ================================
 
-Run R20 and its route repair stage showed the faults in the following table.
+Runs R20 and R21, their route repair stages and the probes of the ECO stages
+showed the faults in the following table.
 
 ====== ======== ========================================== ============================================= ================================== ==========
 Id     Severity Failing case                               Fix                                           Covered by                         State
@@ -187,17 +192,37 @@ RV-11  serious  The route repair stage's router stopped on Each step of the stag
                 ended at 1,116 markers with no progress    pre-route database with the nets of pins
                 (R20).                                     without an access point released (6da42fe,
                                                            514df7a). The ECO stage does the same.
-RV-12  serious  The route repair stage left the clock      Diode-only antenna repair (3067318) did not   probe from R20b's round-1          open
-                trunk clock_entry_clk open, so routing,    help (R20b). Nets with a non-default rule now database: run in one piece; R20c
-                lvs, drc and parasitics fail (R20a). The   lose their wires before each router call and  not yet ended
+RV-12  serious  The route repair stage left the clock      Diode-only antenna repair (3067318) did not   R21 sign-off after three rounds:   passed
+                trunk clock_entry_clk open, so routing,    help (R20b). Nets with a non-default rule now routing, lvs, drc and parasitics
+                lvs, drc and parasitics fail (R20a). The   lose their wires before each router call and  pass
                 router took up both ends of the trunk and  are routed whole (5ba0cd2).
                 left its met4 run as a point.
-RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   R20b: -0.379 ns before repair,     open
-                ns with one nominal extraction where       maximum RC rules and the fast one with the    -0.028 ns after one round; no
-                sign-off read -0.091 ns, and missed 369    minimum rules (3067318).                      sign-off yet
+RV-13  serious  The route repair stage read setup +0.072   The slow corner is extracted with the kit's   R21: the stage's last extraction   passed
+                ns with one nominal extraction where       maximum RC rules and the fast one with the    read +0.084 ns and 0.052 ns,
+                sign-off read -0.091 ns, and missed 369    minimum rules (3067318).                      sign-off +0.083 ns and 0.051 ns
                 slews at ss (R20a).
-RV-14  minor    Engine 0's loop stage has 1.331 ns of      None yet.                                     check-eco on the final database    open
-                slack with extracted wires, against the
-                1.5 ns that the ECOs need (R20a,
+RV-14  minor    Engine 0's loop stage has 1.331 ns of      The route repair stage repairs the loop stage check-eco on R21 with sign-off's   passed
+                slack with extracted wires, against the    endpoints under a maximum delay of the period extraction: 1.875, 1.936 and 2.532
+                1.5 ns that the ECOs need (R20a,           less 1.6 ns, in its own session.              ns
                 check-eco).
+RV-15  serious  Repair in the route repair stage's second  Every net with a diode is routed again        R21: three repair rounds with      passed
+                round stopped on RSZ-0074: a diode that    globally before repair, which rewrites its    1,323 to 1,388 such nets, none
+                antenna repair put on a routed net lay     guides and keeps its wires (flow/guides.tcl); stopped
+                outside the net's guides (R20c).           the ECO stage does the same.
+RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R21's ECO stages and their         open
+                no check_supplies in the last session;     repair while any net is over the ratio and a  sign-off
+                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers
+                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver
+                frozen exception named cells that the      (75b9677).
+                patch no longer adds; ECO 2's loads on
+                base nets took engine 1's loop stage to
+                0.678 ns.
+RV-17  minor    The route repair stage's router stopped on None yet; the released list now holds for all R21 stage log                      open
+                DRT-1231 once in every round of R21, each  rounds, which removes repeats only.
+                time on a new RESET_B pin, and restarted
+                (about 15 minutes a round).
+RV-18  minor    Antenna repair on routed wires runs five   None yet: one iteration is meant on routed    R21 stage log                      open
+                iterations, which add diodes without       wires.
+                routing them: 1,071 diodes in R21's stage
+                (GRT-0121).
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -9,88 +9,85 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![routed layout of run R20a, SRAMs in blue, blockages and fill in orange](runs/r20_routed.png)
+![routed layout of run R21, SRAMs in blue, blockages and fill in orange](runs/r21_routed.png)
 
 Nothing is signed off. The table gives the targets against the latest
 measured figures of the base and of the two ECO revisions, each with its run
-and commit. Run R20 is the pass from a clean checkout of 310cab6 to detailed
-route, and R20a its route repair stage, fill and sign-off with the stage of
-commit 3055f7e (`runs/r20_release_pass.rst`).
+and commit. Run R21 (`runs/r21_release_pass.rst`) is `make signoff` with the
+route repair stage of commit 1713a93 on R20's routed database (R20: a clean
+checkout of 310cab6 to detailed route; no stage before the route repair
+stage has changed since), followed by fill, sign-off, the own checks and the
+two ECO stages with the ECO scripts of 75b9677.
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup -0.091 ns, 12 endpoints in the peak sorter, sign-off extraction | not routed | not routed | R20a, 3055f7e |
-| Hold | no violation at ff, -40 C | +0.055 ns | - | - | R20a, 3055f7e |
-| PSS search time | at most 16,000 cycles | 14,237 cycles | bench passes | bench passes | R20a sign-off; ECO benches, ddf523f |
-| Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | - | - | R20a, 3055f7e |
-| Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R20a, 3055f7e |
-| Coverage | 90% lines and branches | 99.4% of lines, 99.3% of branches | - | - | R20a sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | - | - | R20a sign-off |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | - | - | R20a, 3055f7e |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 2.881 ns and 0.511 ns, routed, sign-off extraction | - | - | R20a, 3055f7e |
-| ECO readiness | 1.5 ns of loop stage slack | 1.331 ns in engine 0 (fails) | - | - | R20a, 3055f7e |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.083 ns, sign-off extraction | not yet measured | not yet measured | R21, 1713a93 |
+| Hold | no violation at ff, -40 C | +0.051 ns | not yet measured | not yet measured | R21, 1713a93 |
+| PSS search time | at most 16,000 cycles | 14,237 cycles | bench passes | bench passes | R21 sign-off; ECO benches, ddf523f |
+| Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | - | - | R21, 1713a93 |
+| Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R21, 1713a93 |
+| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | not yet measured | not yet measured | R21 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | not yet measured | not yet measured | R21 sign-off |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | not yet measured | not yet measured | R21, 1713a93 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.178 ns and 0.512 ns, routed, sign-off extraction | not yet measured | not yet measured | R21, 1713a93 |
+| ECO readiness | 1.5 ns of loop stage slack | 1.875, 1.936 and 2.532 ns in engines 0 to 2 | not yet measured | not yet measured | R21, 1713a93 |
 | Global route | no overflow | 0 edges | - | - | R20, 310cab6 |
-| Detailed route | no violation | router clean after 22 rounds and 3 antenna calls; the route repair stage left the clock trunk open (routing, LVS and DRC fail on it) | - | - | R20, 310cab6; R20a, 3055f7e |
-| Antenna | no violation | 5 nets | - | - | R20a, 3055f7e |
-| Electrical | Liberty and SDC limits | 369 slews and 11 capacitances over at ss | - | - | R20a, 3055f7e |
-| IR drop | at most 3% per rail | 0.49% on VDD, 0.50% on VSS (static, slow corner, 5 mW per SRAM) | - | - | R20a sign-off |
-| ECO size | at most 300 cells added, moved or resized | - | 131 added, 89 removed before routing | 85 added (4 flops), 64 removed before routing | ECO stages on R20a, 5c478ab |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing, drc, lvs, parasitics, clocks failed; antenna, slack, electrical open) | not run | not run | R20a, 3055f7e |
+| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | not yet measured | not yet measured | R21, 1713a93 |
+| Antenna | no violation | 4 nets | not yet measured | not yet measured | R21, 1713a93 |
+| Electrical | Liberty and SDC limits | 5 slew pins on one net at ss; no capacitance miss | not yet measured | not yet measured | R21, 1713a93 |
+| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | not yet measured | not yet measured | R21 sign-off |
+| ECO size | at most 300 cells added, moved or resized | - | not yet measured | not yet measured | R21, 75b9677 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna open, slew open, and two stale pending rows (setup and capacitance now pass; rows since removed) | not yet measured | not yet measured | R21, 1713a93 |
 
 ## Status
 
 Closed, with the run that shows it:
 
 - The RTL is complete at LAGS = 4 and frozen at 07f2a00. Every testbench
-  run passes bit for bit against the reference model (R20a sign-off).
+  run passes bit for bit against the reference model (R21 sign-off).
 - Global route has no overflow, and the detailed router converges to no
   marker from a clean checkout in about 2 hours at 14 threads (R20).
+- The route repair stage keeps the clock trunk whole (RV-12) and its own
+  per-corner extraction agrees with sign-off's (setup +0.084 ns against
+  +0.083 ns, hold 0.052 ns against 0.051 ns; RV-13), R21.
+- Setup and hold pass sign-off at every corner in both modes (R21).
 - The cluster-level clock tree meets insertion and skew on the routed,
-  extracted design (R20a, check-clock), and sign-off's clocks check fails
-  only on a pending row of an older tree, now removed.
-- Hold, IR drop, power, equivalence, gate-level simulation, coverage and
-  mutants pass sign-off (R20a).
-- Both ECO patches pass their bench runs, and the ECO 2 bench now fails the
+  extracted design, and sign-off's clocks check passes (R21).
+- ECO readiness: each engine's loop stage keeps over 1.5 ns (R21,
+  check-eco).
+- Routing, LVS, DRC, parasitics, IR drop, power, equivalence, gate-level
+  simulation, coverage and mutants pass sign-off (R21), and every own check
+  of the base passes.
+- Both ECO patches pass their bench runs, and the ECO 2 bench fails the
   flag that ignores the engines' write qualification (DR-05, ddf523f).
 
 Open:
 
-- The route repair stage leaves the clock trunk `clock_entry_clk` open:
-  its router takes up both ends of the trunk and leaves the 464 um met4 run
-  as a point (R20a, and R20b without any jumper or diode on the net). R20b
-  stopped on it in its second round. Routed whole from its guides, the
-  trunk stayed in one piece in a probe, so the routers now route the nets
-  with a non-default rule whole before each call (5ba0cd2, design review
-  RV-12). With it, R20c kept the trunk whole after its first router call,
-  read setup -0.025 ns and hold 0.054 ns after one round by its own
-  extraction, and stopped in its second round on RSZ-0074 (a global route
-  of `u_sort/net4270` that reaches 6 of 7 pins). No figure above comes
-  from the current stage.
-- Setup misses by 0.091 ns in the peak sorter and 369 slews are over their
-  limit at ss (R20a), because that stage judged them with one nominal
-  extraction. The stage now extracts each corner with the kit's RC rules
-  (3067318), and its first round in R20b took setup from -0.379 ns to
-  -0.028 ns by its own extraction, not yet signed off.
-- Antennas: 5 nets after the stage's three repair calls (R20a).
-- ECO readiness: engine 0's loop stage has 1.331 ns of slack against
-  1.5 ns with extracted wires (R20a).
-- ECOs: both stages ran on R20a up to detailed route, within the 300-cell
-  limit, and stopped on the base's open trunk (DRT-0206). No ECO revision
-  is routed or signed off, and `make signoff`, which now builds and signs
-  off the base and both ECOs, has not run whole. Release 1.0 is not made.
-- Hand-off: `make handoff` built the base's views from R20a with
-  sign-off's extraction, and `check-handoff` passed on them; their slow
-  setup and fast hold equal sign-off's. They are not for hand-off, since
-  R20a is not signed off, and no ECO revision has views. The integration
-  notes are in `doc/integration.rst`, and their 1.0% IR share per rail is
-  an allocation (R20a measured 0.50%).
+- Antennas: 4 nets after the route repair stage (R21): two on met5 whose
+  diodes the repair passes over, two on met3 left by the stage's last
+  reroute (RV-03).
+- Electrical: one net at ss, `u_sss/_14015_/Y` (a41oi_1, 35 fF) at
+  1.817 ns against 1.492 ns, which the stage's repair left (RV-08).
+- The sign-off of R21 failed also on two pending rows of R20a that no
+  longer fail (setup and capacitance); they are removed. With the rows of
+  R21 the base reads SIGNOFF OPEN, so it is not signed off.
+- ECOs: R21's ECO stages on the base's final database were still running
+  at this commit, so no ECO revision is routed or signed off here.
+- The route repair stage restarts its router once a round on DRT-1231
+  (RV-17), and its antenna repair on routed wires adds diodes in five
+  iterations without routing them, 1,071 in R21 (RV-18).
+- Hand-off: `make handoff` of the base from R21 was running at this commit. The integration notes are in `doc/integration.rst`,
+  and their 1.0% IR share per rail is an allocation (R21 measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
   a search, which the interface leaves undefined (verification document,
   section 5).
 - The size is about twice the planned 36,000 cells (see below).
 - CI: `.ci/run` on a clean clone passed in 28 minutes on this machine
   (2a7857c) against the aim of 20; the flow half sets the time. It was not
-  run again on the commits of R20, which change no stage that CI runs.
+  run again locally on the commits of R21, which change no stage that CI
+  runs.
+- Release 1.0 is not made: the base is not signed off, and `make signoff`
+  has not run whole from a clean checkout with the current stages.
 
 ## RTL freeze
 
