@@ -127,9 +127,11 @@ the setup and capacitance rows are removed, and the slew and antenna rows
 carry R21's figures. With them, the same database reads SIGNOFF OPEN on
 antenna and slew; it is not signed off.
 
-The slew net lies on no timed path in the functional mode (a path report
-through ``u_sss/_14015_/Y`` finds none), and the stage's repair_design,
-which fixed 273 nets in round 1, left it; the cause is not yet known. The
+The slew net lies on no timed path: the driver's output has no arrival,
+since its inputs A2 and B1 carry none. A probe on R21's database with the
+stage's own extraction ran the stage's repair_design again: it resized 5
+other cells and left this net, so repair passes over nets without timing.
+Sizing such drivers up in the stage is the fix; it is not yet made. The
 two met5 antenna nets carry diodes already, which the repair passes over
 (GRT-0243).
 
@@ -159,7 +161,28 @@ The loop stage target of the stage (RV-14) took engine 0 from 1.331 ns
 R20a's figure lacked the trunk's 464 um met4 run, which was open there, and
 the cause of the rise was not separated further.
 
-6. ECO stages
+6. Hand-off views of the base
+=============================
+
+``make handoff HANDOFF_REVISION=base`` built the base's views from R21's
+final database with sign-off's extraction, each timing view in a session
+with one corner loaded, and ``check-handoff`` passed on them (14 views
+complete and consistent). Its summary lines are the following:
+
+.. code-block:: text
+
+   liberty     ss_100C_1v60: 51 registered outputs, worst clock-to-output 5.629 ns at scan_out[2]
+   liberty     tt_025C_1v80: 51 registered outputs, worst clock-to-output 3.087 ns at scan_out[14]
+   liberty     ff_n40C_1v95: 51 registered outputs, worst clock-to-output 1.985 ns at scan_out[14]
+   timing      ss_100C_1v60: setup 0.083 ns, hold 0.374 ns, parasitics signoff
+   timing      tt_025C_1v80: setup 4.893 ns, hold 0.131 ns, parasitics signoff
+   timing      ff_n40C_1v95: setup 5.254 ns, hold 0.051 ns, parasitics signoff
+   check ir    pass (0.494 % on VDD, 0.504 % on VSS)
+
+The slow setup and fast hold equal sign-off's. The views are not for
+hand-off, because the base is not signed off.
+
+7. ECO stages
 =============
 
 Probes of both ECO stages on R20a's final database (its routing and
@@ -188,9 +211,8 @@ ECO stages began:
 
 R21's ECO stages were still running at this commit.
 
-7. Not run
+8. Not run
 ==========
 
 - Neither ECO revision had ended its stage at this commit.
-- The base's hand-off views from R21 were being built at this commit.
 - ``.ci/run`` was not run again locally.

@@ -76,8 +76,12 @@ Open:
 - The route repair stage restarts its router once a round on DRT-1231
   (RV-17), and its antenna repair on routed wires adds diodes in five
   iterations without routing them, 1,071 in R21 (RV-18).
-- Hand-off: `make handoff` of the base from R21 was running at this commit. The integration notes are in `doc/integration.rst`,
-  and their 1.0% IR share per rail is an allocation (R21 measured 0.50%).
+- Hand-off: `make handoff` built the base's views from R21 with sign-off's
+  extraction, and `check-handoff` passed on them; their slow setup and fast
+  hold equal sign-off's. They are not for hand-off, since the base is not
+  signed off, and no ECO revision has views yet. The integration notes are
+  in `doc/integration.rst`, and their 1.0% IR share per rail is an
+  allocation (R21 measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
   a search, which the interface leaves undefined (verification document,
   section 5).
