@@ -107,10 +107,9 @@ bounds.
 
 ``clk`` drives a tree from the north-east corner to every register and SRAM
 clock pin. Its insertion delay is limited to 3.5 ns and its skew to 0.7 ns at
-the slow corner. The last routed and extracted tree (run R15, commit 4f10c02,
-with the tree of 6c8f2d7) gave 3.091 ns and 0.507 ns. The tree now in the
-flow meets 3.042 ns and 0.384 ns with placement parasitics (run R16, commit
-e70a92c) and has not been routed. ``hclk`` drives a small tree in the
+the slow corner. The routed tree, extracted by sign-off, gives 3.178 ns and
+0.512 ns over 10,800 register and SRAM clock pins (run R21, commit 1713a93,
+check-clock), with a mean latency of 2.906 ns. ``hclk`` drives a small tree in the
 south-east. The Liberty models carry the insertion delay of both clocks of
 their revision at each corner (section 6.2).
 
@@ -178,11 +177,11 @@ VSS    9           9           29          29          76
 5.2 Power and IR drop
 ---------------------
 
-Sign-off measured 114.55 mW at the slow corner on the testbench's sustained
-workload (run R15, commit 4f10c02), about 72 mA on each rail at 1.60 V. The
-static drop from the feed points was 0.48% on VDD and 0.49% on VSS at the
+Sign-off measured 115.8 mW at the slow corner on the testbench's sustained
+workload (run R21, commit 1713a93), about 72 mA on each rail at 1.60 V. The
+static drop from the feed points was 0.494% on VDD and 0.504% on VSS at the
 slow corner with 5 mW per SRAM, against the specification's 3% per rail (run
-R15, commit 4f10c02). The figure is an estimate, since the SRAM power is the
+R21, commit 1713a93). The figure is an estimate, since the SRAM power is the
 stated figure and not a model.
 
 The drop of the chip's grid up to the feed points adds to the block's own.
