@@ -209,10 +209,10 @@ RV-15  serious  Repair in the route repair stage's second  Every net with a diod
                 round stopped on RSZ-0074: a diode that    globally before repair, which rewrites its    1,323 to 1,388 such nets, none
                 antenna repair put on a routed net lay     guides and keeps its wires (flow/guides.tcl); stopped
                 outside the net's guides (R20c).           the ECO stage does the same.
-RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R21's ECO stages and their         open
-                no check_supplies in the last session;     repair while any net is over the ratio and a  sign-off
-                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers
-                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver
+RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R21: ECO 1 routed and signed off   open
+                no check_supplies in the last session;     repair while any net is over the ratio and a  (frozen and slack pass; 2 antenna
+                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    nets open); ECO 2 stopped at 324
+                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver   cells, 161 of them diodes
                 frozen exception named cells that the      (75b9677).
                 patch no longer adds; ECO 2's loads on
                 base nets took engine 1's loop stage to

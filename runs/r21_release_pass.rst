@@ -209,10 +209,37 @@ ECO stages began:
   79 taps (164 cells) and kept its loop stage at the base's figure, and
   ECO 1 took 7 (138 cells).
 
-R21's ECO stages were still running at this commit.
+Both stages started from R21's final database with sign-off's extraction
+of it.
+
+======================== ======================= =======================
+Figure                   ECO 1                   ECO 2
+======================== ======================= =======================
+Cells before routing     138 (7 taps), 89        163 (78 taps), 64
+                         removed                 removed
+Antenna nets by pass     18, 2, 2                37, 5, ...
+Cells after routing      249 (111 diodes)        324 (161 diodes): over
+                                                 300, stage stopped
+Sign-off                 SIGNOFF FAIL, 27 passed not run
+======================== ======================= =======================
+
+ECO 1's sign-off: setup +0.085 ns, hold +0.048 ns, frozen passes with no
+change outside its exception, eco_cells 138 of 300 (sign-off counts no
+diode), equivalence, bench, coverage (99.44%, 99.28%), mutants (26 of 30,
+17 of 20), routing, LVS, DRC, IR and clocks pass. It fails antenna (two
+u_comb nets on met5, ratio 3,714 and 2,992 against 2,952) and electrical
+(the base's slew net, and ``eco1_cell_99/Y`` at 27.09 fF against 26.56
+fF). Its own checks pass: scan flush, four-state simulation, check-clock
+(3.178 ns, 0.515 ns) and check-eco.
+
+ECO 2's router ended clean, and its antenna passes took the count from 37
+nets (16 of them the ECO's) to 5. The diodes for nets that the stage
+routes again took the ECO to 324 cells, and the stage stopped on its
+limit of 300 before fill, so ECO 2 has no final database and no sign-off.
 
 8. Not run
 ==========
 
-- Neither ECO revision had ended its stage at this commit.
+- ECO 2 stopped on its cell limit; it has no sign-off.
+- No hand-off views of an ECO revision were built.
 - ``.ci/run`` was not run again locally.

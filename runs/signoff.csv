@@ -13,3 +13,18 @@ ssb_search,setup_slack_ns,0.082661
 ssb_search,synth_cells,70046
 ssb_search,timed_endpoints,53339
 ssb_search,wire_length_um,3.48931e+06
+ssb_search_eco1,bench_pss_cycles,14237
+ssb_search_eco1,cell_area_um2,823476
+ssb_search_eco1,core_area_um2,3.69707e+06
+ssb_search_eco1,die_area_um2,3.77907e+06
+ssb_search_eco1,eco_cells,138
+ssb_search_eco1,excepted_endpoints,2136
+ssb_search_eco1,exceptions,21
+ssb_search_eco1,hold_slack_ns,0.048437
+ssb_search_eco1,max_delays_ns,10
+ssb_search_eco1,period_ns,13.333
+ssb_search_eco1,power_mw,115.811
+ssb_search_eco1,setup_slack_ns,0.0848
+ssb_search_eco1,synth_cells,70196
+ssb_search_eco1,timed_endpoints,53339
+ssb_search_eco1,wire_length_um,3.49269e+06

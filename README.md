@@ -21,23 +21,23 @@ two ECO stages with the ECO scripts of 75b9677.
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.083 ns, sign-off extraction | not yet measured | not yet measured | R21, 1713a93 |
-| Hold | no violation at ff, -40 C | +0.051 ns | not yet measured | not yet measured | R21, 1713a93 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.083 ns, sign-off extraction | setup +0.085 ns | not routed: stage over 300 cells | R21, 1713a93 |
+| Hold | no violation at ff, -40 C | +0.051 ns | +0.048 ns | - | R21, 1713a93 |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | bench passes | bench passes | R21 sign-off; ECO benches, ddf523f |
 | Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | - | - | R21, 1713a93 |
 | Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R21, 1713a93 |
-| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | not yet measured | not yet measured | R21 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | not yet measured | not yet measured | R21 sign-off |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | not yet measured | not yet measured | R21, 1713a93 |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.178 ns and 0.512 ns, routed, sign-off extraction | not yet measured | not yet measured | R21, 1713a93 |
-| ECO readiness | 1.5 ns of loop stage slack | 1.875, 1.936 and 2.532 ns in engines 0 to 2 | not yet measured | not yet measured | R21, 1713a93 |
+| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | - | R21 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | - | R21 sign-off |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | - | R21, 1713a93 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.178 ns and 0.512 ns, routed, sign-off extraction | 3.178 ns and 0.515 ns | - | R21, 1713a93 |
+| ECO readiness | 1.5 ns of loop stage slack | 1.875, 1.936 and 2.532 ns in engines 0 to 2 | check-eco passes | - | R21, 1713a93 |
 | Global route | no overflow | 0 edges | - | - | R20, 310cab6 |
-| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | not yet measured | not yet measured | R21, 1713a93 |
-| Antenna | no violation | 4 nets | not yet measured | not yet measured | R21, 1713a93 |
-| Electrical | Liberty and SDC limits | 5 slew pins on one net at ss; no capacitance miss | not yet measured | not yet measured | R21, 1713a93 |
-| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | not yet measured | not yet measured | R21 sign-off |
-| ECO size | at most 300 cells added, moved or resized | - | not yet measured | not yet measured | R21, 75b9677 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna open, slew open, and two stale pending rows (setup and capacitance now pass; rows since removed) | not yet measured | not yet measured | R21, 1713a93 |
+| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | router clean | R21, 1713a93 |
+| Antenna | no violation | 4 nets | 2 nets on met5 | 5 nets before its last pass | R21, 1713a93 |
+| Electrical | Liberty and SDC limits | 5 slew pins on one net at ss; no capacitance miss | base slew net; 1 capacitance (eco1_cell_99/Y 27.09 fF against 26.56 fF) | - | R21, 1713a93 |
+| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | 0.494%, 0.504% | - | R21 sign-off |
+| ECO size | at most 300 cells added, moved or resized | - | 138 cells by sign-off (249 with 111 diodes by the stage) | 324 with diodes: stage stopped | R21, 75b9677 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: antenna open, slew open, and two stale pending rows (setup and capacitance now pass; rows since removed) | SIGNOFF FAIL, 27 passed (antenna, electrical); own checks pass | not run | R21, 1713a93 |
 
 ## Status
 
@@ -71,8 +71,13 @@ Open:
 - The sign-off of R21 failed also on two pending rows of R20a that no
   longer fail (setup and capacitance); they are removed. With the rows of
   R21 the base reads SIGNOFF OPEN, so it is not signed off.
-- ECOs: R21's ECO stages on the base's final database were still running
-  at this commit, so no ECO revision is routed or signed off here.
+- ECO 1 (R21, scripts of 75b9677): routed clean, SIGNOFF FAIL with 27
+  checks passed; open are 2 antenna nets on met5, the base's slew net and
+  one capacitance pin of a new cell. Its own checks (scan, xprop, clock,
+  eco) pass. ECO 2 routed clean but its antenna repair on base nets that
+  the stage routes again added 161 diodes, which took it to 324 cells
+  against the 300 allowed, so the stage stopped before fill and has no
+  sign-off (RV-16). No ECO revision has hand-off views.
 - The route repair stage restarts its router once a round on DRT-1231
   (RV-17), and its antenna repair on routed wires adds diodes in five
   iterations without routing them, 1,071 in R21 (RV-18).
