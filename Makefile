@@ -22,6 +22,8 @@ OPENROAD   := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # The detailed router runs alone and takes most of the run, so it gets more
 # threads. Its result depends on the count, which is part of its stamp.
 ROUTE_CORES := 14
+# The closing stage changes a few nets and runs beside other work
+CLOSE_CORES := 10
 PYTHON_EXE ?= python3
 
 IMAGE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(ADDITIONAL_LEFS)
@@ -63,6 +65,8 @@ ANTENNA_STAMP   := $(call stamp,antenna,$(STAGE_SOURCES) flow/route_antennas.tcl
 DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl,$(ROUTE_CORES))
 ECO_STAMP       := $(call stamp,eco,$(STAGE_SOURCES) flow/route_eco.tcl flow/route_eco_repair.tcl flow/route_nets.tcl \
                      flow/route_eco_check.tcl flow/extract_spef.tcl flow/guides.tcl,$(ROUTE_CORES))
+CLOSE_STAMP     := $(call stamp,close,$(STAGE_SOURCES) flow/route_close.tcl flow/route_close_fix.tcl flow/route_close_check.tcl \
+                     flow/route_session.tcl flow/extract_spef.tcl flow/guides.tcl,$(CLOSE_CORES))
 FINISH_STAMP    := $(call stamp,finish,$(STAGE_SOURCES) flow/finish.tcl)
 REPORT_STAMP    := $(call stamp,report,$(STAGE_SOURCES) flow/report_placed.tcl flow/layout_image.py)
 PICTURE_STAMP   := $(call stamp,picture,flow/floorplan_def.tcl flow/layout_image.py)
@@ -167,7 +171,10 @@ $(RESULTS)/5_2_route.odb: $(DROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_3_eco.odb: $(ECO_STAMP) $(RESULTS)/5_2_route.odb
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route_eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
-$(FINAL)/6_final.odb: $(FINISH_STAMP) $(RESULTS)/5_3_eco.odb
+$(RESULTS)/5_4_close.odb: $(CLOSE_STAMP) $(RESULTS)/5_3_eco.odb
+	NUM_CORES=$(CLOSE_CORES) openroad -no_init -no_splash -threads $(CLOSE_CORES) -exit flow/route_close.tcl 2>&1 | tee $(LOGS)/5_4_close.log
+
+$(FINAL)/6_final.odb: $(FINISH_STAMP) $(RESULTS)/5_4_close.odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
 # The layer table finds the LEFs relative to the DEF's folder

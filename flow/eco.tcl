@@ -715,7 +715,10 @@ if {[llength $loop_pins] == 0} {
 }
 set_max_delay [expr {[get_property [get_clocks clk] period] - 1.6}] -to $loop_pins
 set repair_state [placement_state]
-repair_design -match_cell_footprint
+# Slew and capacitance are repaired to 20% under their limits, as in the
+# base's route repair stage: ECO 1 on R21's base left eco1_cell_99 at
+# 27.09 fF against 26.56 fF in sign-off's extraction
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 puts "timing after repair"
@@ -808,44 +811,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A cell beside a changed one gets new access points, which its old wires
-# may not reach (DRT-1231), so the signal nets of every unchanged cell within
-# two sites of a changed one are routed again. Clock nets keep their wires.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set bucket     [expr {20 * $site_width}]
-set rows       [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows "[$box yMin] [expr {[$box xMin] / $bucket}]" $inst
-}
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  foreach offset {-1 0 1} {
-    set key "[$box yMin] [expr {$column + $offset}]"
-    if {![dict exists $rows $key]} {
-      continue
-    }
-    foreach other [dict get $rows $key] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] + 2 * $site_width < [$box xMin] || [$other_box xMin] > [$box xMax] + 2 * $site_width} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-          touch $net
-          incr neighbours
-        }
-      }
-    }
-  }
-}
-puts "$neighbours nets of neighbouring cells routed again"
+# A cell beside a changed one can get new access points that its old wires
+# do not reach (DRT-1231). The neighbours' nets keep their wires all the
+# same: released up front (every unchanged cell within two sites), they were
+# 294 of ECO 2's 590 rerouted nets on R21's base, and rerouted whole they
+# broke the antenna rule on 21 nets, which with the ECO's own 16 took 161
+# diodes and the stage to 324 cells against 300. The router's session
+# releases instead just the nets of a pin that lost its access, and starts
+# again (route_session.tcl).
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -888,8 +861,8 @@ set release $reports/6_eco_release.txt
 file delete -force $routed $release
 for {set attempt 1} {$attempt <= 6} {incr attempt} {
   set settings [list ROUTE_IN=$results/6_1_eco_grt.odb ROUTE_OUT=$routed ROUTE_RELEASE=$release \
-                  ROUTE_DRC=$reports/6_eco_route_drc.rpt ROUTE_ANTENNA_NETS=$reports/6_eco_nets.txt]
-  if {![catch {step eco_route.tcl $settings}]} {
+                  ROUTE_DRC=$reports/6_eco_route_drc.rpt ROUTE_ANTENNA_NETS=$reports/6_eco_nets.txt ROUTE_ANTENNA_PASSES=3]
+  if {![catch {step route_session.tcl $settings}]} {
     break
   }
   if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {

@@ -2,7 +2,7 @@
 # finish.tcl  -  fill cells and the final database
 # ============================================================================
 
-set stage_input 5_3_eco.odb
+set stage_input 5_4_close.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 
