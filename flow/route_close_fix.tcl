@@ -150,12 +150,39 @@ set nets_before [net_state]
 # stop insert_buffer on EST-0104. Each half of a split net is then a new
 # net without diodes, which the router's antenna passes repair if needed.
 set removed_diodes 0
+set gaps {}
 foreach split $splits {
   foreach diode [lindex $split 2] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$diode getName] -> index]} {
+      lappend gaps $index
+    }
     odb::dbInst_destroy $diode
     incr removed_diodes
   }
 }
+
+# repair_antennas names its diodes ANTENNA_1, ANTENNA_2 and so on from the
+# first free number, and crashes (signal 11 in setDiodeLoc) when a later
+# number is taken, as the first closing run did once the removed diodes
+# had left gaps. The diodes with the highest numbers take the gaps' names.
+set taken {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> index]} {
+    lappend taken $index
+  }
+}
+set taken [lsort -integer -decreasing $taken]
+set renamed 0
+foreach gap [lsort -integer $gaps] {
+  if {[llength $taken] == 0 || [lindex $taken 0] < $gap} {
+    break
+  }
+  set top [lindex $taken 0]
+  set taken [lrange $taken 1 end]
+  [$block findInst ANTENNA_$top] rename ANTENNA_$gap
+  incr renamed
+}
+puts "antenna: $renamed diodes renamed into the numbers of removed ones"
 estimate_parasitics -placement
 foreach split $splits {
   lassign $split name pins diodes x y
