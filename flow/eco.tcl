@@ -856,22 +856,38 @@ proc step {script settings} {
 
 # The router starts again after each DRT-1231 from the same database, with
 # the nets of the pins that lost their access released
-set routed  $results/6_2_eco_route.odb
 set release $reports/6_eco_release.txt
-file delete -force $routed $release
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  set settings [list ROUTE_IN=$results/6_1_eco_grt.odb ROUTE_OUT=$routed ROUTE_RELEASE=$release \
-                  ROUTE_DRC=$reports/6_eco_route_drc.rpt ROUTE_ANTENNA_NETS=$reports/6_eco_nets.txt ROUTE_ANTENNA_PASSES=3]
-  if {![catch {step route_session.tcl $settings}]} {
-    break
+file delete -force $release
+proc route {input output} {
+  file delete -force $output
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    set settings [list ROUTE_IN=$input ROUTE_OUT=$output ROUTE_RELEASE=$::release \
+                    ROUTE_DRC=$::reports/[file rootname [file tail $output]]_drc.rpt \
+                    ROUTE_ANTENNA_NETS=$::reports/6_eco_nets.txt ROUTE_ANTENNA_PASSES=3]
+    if {![catch {step route_session.tcl $settings}]} {
+      return
+    }
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {
+      error "the router failed: $::errorInfo"
+    }
+    puts "route attempt $attempt: pins without access point, started again"
   }
-  if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {
-    error "the router failed: $::errorInfo"
-  }
-  puts "route attempt $attempt: pins without access point, started again"
-  if {$attempt == 6} {
-    error "the router stopped on DRT-1231 six times"
-  }
+  error "the router stopped on DRT-1231 six times"
+}
+
+set routed $results/6_2_eco_route.odb
+route $results/6_1_eco_grt.odb $routed
+
+# Nets over the antenna ratio that carry diodes, which the router's antenna
+# passes cannot repair, are split and routed once more (eco_close.tcl)
+step eco_close.tcl [list CLOSE_IN=$routed CLOSE_OUT=$results/6_3_eco_split.odb \
+  CLOSE_RESULT=$reports/6_eco_close.txt ECO_NAME=$eco_name]
+set input [open $reports/6_eco_close.txt]
+set splits [string trim [read $input]]
+close $input
+if {$splits > 0} {
+  set routed $results/6_4_eco_close.odb
+  route $results/6_3_eco_split.odb $routed
 }
 
 step eco_finish.tcl [list ECO_ROUTED=$routed ECO_START=$reports/6_eco_start.tcl]
