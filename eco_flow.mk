@@ -27,7 +27,7 @@ ECO_ROOT             ?= $(or $(ECO_DIR),build/eco)
 ECO_CELL_LIMIT       ?= 300
 ECO_RESERVE_RADIUS   ?= 10
 ECO_SCRIPT           ?= flow/eco.tcl
-ECO_CORES            ?= 5
+ECO_CORES            ?= 7
 ECO_SIGNOFF_JOBS     ?= 3
 ECO_KIT_LIBERTY      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
@@ -74,14 +74,17 @@ $(ECO_ROOT)/%/flow/results/6_0_patch.tcl: $(ECO_ROOT)/%/flow/results/1_synth.v $
 # ----------------------------------------------------------------------------
 
 # The stage runs in the patched copy, with its constraints and settings, and
-# takes the script from the checkout, which may be newer than the copy
+# takes the script and its thread count from the checkout, which may be
+# newer than the copy. The two ECO stages run side by side at 7 threads
+# each.
 $(ECO_ROOT)/%/flow/final/6_final.odb: $(ECO_ROOT)/%/flow/results/6_0_patch.tcl $(ECO_BASE_ODB) flow/eco.tcl \
                                       flow/route_session.tcl flow/eco_close.tcl flow/eco_finish.tcl flow/guides.tcl
 	ln -sf $(abspath $(ECO_BASE_ODB)) $(ECO_ROOT)/$*/flow/results/6_0_base.odb
 	$(MAKE) -C $(ECO_ROOT)/$*/src --no-print-directory eco-stage \
 	  FLOW_DIR=$(abspath $(ECO_ROOT)/$*/flow) ECO_NAME=$* ECO_SCRIPT=$(abspath flow/eco.tcl) \
 	  ECO_PATCH=$(abspath $<) ECO_BASE_CHAINS=$(abspath $(ECO_BASE_CHAINS)) \
-	  ECO_SLOW_SPEF=$(abspath $(ECO_BASE_SLOW_SPEF)) ECO_FAST_SPEF=$(abspath $(ECO_BASE_FAST_SPEF))
+	  ECO_SLOW_SPEF=$(abspath $(ECO_BASE_SLOW_SPEF)) ECO_FAST_SPEF=$(abspath $(ECO_BASE_FAST_SPEF)) \
+	  ECO_CORES=$(ECO_CORES)
 
 eco-stage:
 	mkdir -p $(FLOW_DIR)/logs
