@@ -144,11 +144,14 @@ RV-01  serious  2,773 router markers at the FFT store's    FFT store moved to th
 RV-02  serious  The detailed route was capped at eight     The cap is gone. Detailed routing starts only R20: clean after 22 rounds from a  passed
                 rounds, so it ended with what was left.    from a global route without overflow.         clean checkout, and after each of
                                                                                                          three antenna calls
-RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R21 sign-off: 4 nets (two on met5  failed
-                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after);     with diodes, two on met3 without);
-                                                           diode-only repair passes after each route of  10 after detailed route in R20
-                                                           the route repair stage, up to five while the
-                                                           count falls.
+RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R22 sign-off: no antenna net; R21: passed
+                1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after);     4 nets
+                                                           diode-only passes after each route of the
+                                                           route repair stage; a closing stage that
+                                                           splits nets over the ratio that carry diodes
+                                                           by a buffer halfway and routes with passes of
+                                                           one repair iteration, keeping the pass with
+                                                           the fewest nets (d281bc5, 976b587).
 RV-04  serious  The stock grid pitch of 27 um put a via    met4 straps of 2.4 um every 106 um, met5      R15 ir check: 0.48% on VDD, 0.49%  passed
                 stack through met2 and met3 on every rail  straps every 54.4 um, sized from the 3% drop  on VSS; met2 and met3 resource
                 every 27 um, for 0.34% of drop against 3%. budget (specification, section 10.2).         +10% and +4%
@@ -162,11 +165,13 @@ RV-06  serious  Setup -0.621 ns in the SSS unit through    The SSS unit's wide a
                                                            own per-corner extraction.
 RV-07  minor    Hold -0.010 ns on 3 endpoints after repair A timing repair stage on the routed database  R20a sign-off after the route      passed
                 at 0.05 ns before detailed route.          with extracted parasitics, before fill.       repair stage: hold +0.055 ns
-RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R21 sign-off: no capacitance miss; open
-                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    5 slew pins at ss on one net
-                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12); the route (u_sss/_14015_/Y, 1.817 ns against
-                                                           repair stage repairs slew and capacitance to  1.492 ns)
-                                                           20% under their limits.
+RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test mode repaired with their R22 sign-off: electrical passes    passed
+                capacitance, SRAM outputs over 27.56 fF,   case analysis lifted; a buf_4 at each SRAM    (slew, capacitance, fanout at ss)
+                scan_in[12] unbuffered (R13).              output; scan input buffers (IM-12); the route
+                                                           repair stage repairs slew and capacitance to
+                                                           20% under their limits; the closing stage
+                                                           sizes up drivers of pins over 90% of the slew
+                                                           limit that repair passes over (d281bc5).
 RV-09  minor    Six mutant survivors judged by reading     SBY proofs of equivalence (make               five proved equivalent; mutant 23  open
                 only, and IM-02 without a failing test.    mutant-proofs) and a lane-abort bench run     only with trajectories held during
                                                            (make bench-abort-broken, IM-02).             a search, which the interface
@@ -181,7 +186,7 @@ RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL
 4. Findings of the release pass
 ================================
 
-Runs R20 and R21, their route repair stages and the probes of the ECO stages
+Runs R20 to R22, their route repair and closing stages and the probes of the ECO stages
 showed the faults in the following table.
 
 ====== ======== ========================================== ============================================= ================================== ==========
@@ -221,8 +226,26 @@ RV-17  minor    The route repair stage's router stopped on None yet; the release
                 DRT-1231 once in every round of R21, each  rounds, which removes repeats only.
                 time on a new RESET_B pin, and restarted
                 (about 15 minutes a round).
-RV-18  minor    Antenna repair on routed wires runs five   None yet: one iteration is meant on routed    R21 stage log                      open
-                iterations, which add diodes without       wires.
-                routing them: 1,071 diodes in R21's stage
-                (GRT-0121).
+RV-18  minor    Antenna repair on routed wires runs five   The closing stage and the ECO stage run one   R22 closing stage: 130 diodes net  open
+                iterations, which add diodes without       iteration a pass (route_session.tcl,          in two rounds; route repair stage
+                routing them: 1,071 diodes in R21's stage  d281bc5); the route repair stage still runs   not rerun
+                (GRT-0121).                                five (route_nets.tcl, unchanged so that R21's
+                                                           stage is kept).
+RV-19  serious  Each detailed_route call on a routed       None yet. The passes repair them; a likely    R22 closing stage and ECO stage    open
+                database breaks the antenna rule on about  cause is that every call routes the nets with logs
+                ten nets that it was not asked to change:  a non-default rule (the clock trunk and
+                R22's closing round 2 changed no cell and  branches) whole (RV-12), which rips up their
+                went from 1 net to 11 after its first      neighbours; not yet separated.
+                route; ECO 1's router left 7 base nets
+                over the ratio.
+RV-20  serious  repair_antennas crashed (signal 11 in      The closing stage gives the removed diodes'   R22: closing stage ran two rounds  passed
+                setDiodeLoc) in the first closing run: it  names to the diodes with the highest numbers  of repair without a crash; probe:
+                numbers new diodes from the first free     (976b587); the ECO stage removes and renames  18 renamed, 61 inserted
+                ANTENNA_N, and the removed diodes had left no diode (eco_close.tcl).
+                gaps below taken numbers.
+RV-21  minor    In a session that rewrites the guides of   The closing stage and the ECO's split session R22 closing stage: 4 nets found,   passed
+                nets with diodes (guides.tcl),             check before they rewrite the guides; the     as in R21's sign-off
+                check_antennas read 2 nets where the same  router session, which reads the database
+                database has 4 in a fresh session and in   fresh, decides the passes.
+                sign-off (probe on R21's database).
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -107,9 +107,9 @@ bounds.
 
 ``clk`` drives a tree from the north-east corner to every register and SRAM
 clock pin. Its insertion delay is limited to 3.5 ns and its skew to 0.7 ns at
-the slow corner. The routed tree, extracted by sign-off, gives 3.178 ns and
-0.512 ns over 10,800 register and SRAM clock pins (run R21, commit 1713a93,
-check-clock), with a mean latency of 2.906 ns. ``hclk`` drives a small tree in the
+the slow corner. The routed tree, extracted by sign-off, gives 3.173 ns and
+0.511 ns over 10,800 register and SRAM clock pins (run R22, commit 976b587,
+check-clock), with a mean latency of 2.903 ns. ``hclk`` drives a small tree in the
 south-east. The Liberty models carry the insertion delay of both clocks of
 their revision at each corner (section 6.2).
 
@@ -178,10 +178,10 @@ VSS    9           9           29          29          76
 ---------------------
 
 Sign-off measured 115.8 mW at the slow corner on the testbench's sustained
-workload (run R21, commit 1713a93), about 72 mA on each rail at 1.60 V. The
+workload (run R22, commit 976b587), about 72 mA on each rail at 1.60 V. The
 static drop from the feed points was 0.494% on VDD and 0.504% on VSS at the
 slow corner with 5 mW per SRAM, against the specification's 3% per rail (run
-R21, commit 1713a93). The figure is an estimate, since the SRAM power is the
+R22, commit 976b587). The figure is an estimate, since the SRAM power is the
 stated figure and not a model.
 
 The drop of the chip's grid up to the feed points adds to the block's own.
