@@ -727,6 +727,24 @@ report_worst_slack -min -digits 3
 unset_path_exceptions -setup -to $loop_pins
 puts "timing after repair without the loop stage target"
 report_worst_slack -max -digits 3
+
+# Repair does not size a driver whose net it may not touch, and the
+# weakest cells have the lowest capacitance limits: in R22's ECO 1 a new
+# o21ai_0 (eco1_cell_99) drove 27.08 fF against its 26.56 fF in sign-off.
+# Every new cell of drive 0 therefore takes drive 1 of its family.
+set weakest 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_state [$inst getName]] ||
+      ![regexp {^(sky130_fd_sc_hd__.*)_0$} [[$inst getMaster] getName] -> family]} {
+    continue
+  }
+  set larger [[ord::get_db] findMaster ${family}_1]
+  if {$larger ne "NULL"} {
+    $inst swapMaster $larger
+    incr weakest
+  }
+}
+puts "ECO repair: $weakest new cells of drive 0 take drive 1"
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -118,12 +118,23 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] 1
 }
 
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+# The buffer is the driver's own master where the driver is a buffer, since
+# it takes over the driver's loads and half its wire: in R22's ECO 1 a
+# buf_4 in place of a buf_16 (load_slew9632, 703 um) left 28 pins of the
+# SSS unit's test enable at 1.642 ns against 1.5 ns in sign-off
+set default_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set count 0
 set changed_nets {}
 foreach split $splits {
   lassign $split net loads x y
   incr count
+  set master $default_master
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] &&
+        [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+    }
+  }
   set buffer [odb::dbInst_create $block $master "${eco_name}_split_$count"]
   set half   [odb::dbNet_create $block "${eco_name}_split_net_$count"]
   $half setSigType SIGNAL
