@@ -17,9 +17,10 @@ are given in the specification and the interface specification.
 
 The block is delivered as a revision: the base, or one of the two ECO
 revisions of section 8. ``make handoff`` builds the views of a revision from
-its routed database (section 6). No revision is signed off yet, so every
-figure below names the run and commit that it comes from, and a figure that
-no record gives is left to the views.
+its routed database (section 6). The base is signed off (run R22, commit
+976b587); the ECO revisions are not yet. Every figure below names the run
+and commit that it comes from, and a figure that no record gives is left to
+the views.
 
 2. Pins and edges
 =================

@@ -146,8 +146,24 @@ check-eco         PASS    loop stage slack 1.870, 1.937 and 2.546 ns in
 5. Hand-off views of the base
 =============================
 
-``make handoff HANDOFF_REVISION=base`` was started on R22's final database
-after the second sign-off run; its figures are not in this record yet.
+``make handoff HANDOFF_REVISION=base`` built the base's views from R22's
+final database with sign-off's extraction, each timing view in a session
+with one corner loaded, and ``check-handoff`` passed on them (14 views
+complete and consistent, sign-off verdict PASS). Its summary lines:
+
+.. code-block:: text
+
+   liberty     ss_100C_1v60: 51 registered outputs, worst clock-to-output 5.624 ns at scan_out[2]
+   liberty     tt_025C_1v80: 51 registered outputs, worst clock-to-output 3.084 ns at scan_out[14]
+   liberty     ff_n40C_1v95: 51 registered outputs, worst clock-to-output 1.982 ns at scan_out[14]
+   timing      ss_100C_1v60: setup 0.087 ns, hold 0.373 ns, parasitics signoff
+   timing      tt_025C_1v80: setup 4.893 ns, hold 0.136 ns, parasitics signoff
+   timing      ff_n40C_1v95: setup 5.253 ns, hold 0.053 ns, parasitics signoff
+   check ir    pass (0.494 % on VDD, 0.504 % on VSS)
+   PASS check-handoff build/handoff/base: 14 views complete and consistent
+
+The slow setup and fast hold equal sign-off's. These views are built, not
+committed; ``make handoff HANDOFF_REVISION=base`` rebuilds them.
 
 6. ECO stages
 =============
@@ -161,7 +177,7 @@ pass, nets over the ratio that carry diodes are then split by a buffer
 halfway (flow/eco_close.tcl) and routed once more, and the stages run at 7
 threads each.
 
-ECO 1 routed with no marker and no antenna net: its first route left 7
+ECO 1 (first stage run) routed with no marker and no antenna net: its first route left 7
 base nets over the ratio (none of its own), and the split session split 5
 of them that carried diodes (``traj_delay0[1]``, 423 um;
 ``g_lane[0].u_lane/_03242_``, 428 um; ``net7879``, 218 um;
@@ -171,18 +187,64 @@ stage counts 180 cells added with its diodes, 0 moved and 0 resized, and
 89 removed.
 
 ECO 2 had 163 cells before routing (78 taps, 64 removed) and 296 nets to
-route; its first route's passes found 26 nets (13 of them its own) and
-then 5. A probe of the same ECO 2 scripts on R21's base, short of the
-split session, ended at 320 cells with its diodes and stopped on the limit
-of 300.
+route. Its passes went 26 nets (13 of them its own), 5 and 0, with 61 and
+13 diodes, so the split session had nothing to split; the stage counts 237
+cells added with its diodes, 0 moved and 0 resized, within the 300. A
+probe of the ECO scripts of d281bc5 on R21's base (4 threads) went 28, 10,
+4 and 2 nets with 108, 30 and 19 diodes, ended at 320 cells and stopped on
+the limit of 300; on R22's base the same first route left fewer nets.
 
-The ECO sign-off runs and the ECO figures follow in a later revision of
-this record.
+ECO 1's sign-off (from its patched copy, 3 jobs): SIGNOFF FAIL with 28
+checks passed. Setup +0.075 ns, hold +0.052 ns, frozen passes (ports,
+pins, pin order, outline, clock tree and placement unchanged outside its
+exception), eco_cells 143 of 300 (sign-off counts no diode), antenna 0
+nets, routing, LVS, DRC, IR (0.504%), clocks, equivalence, bench, coverage
+(99.44%, 99.28%) and mutants (26 of 30, 17 of 20) pass; lock is not
+applicable there, since the copy has no locked limits beside it. Its own
+checks pass: scan flush, four-state simulation, check-clock (3.173 ns,
+0.507 ns) and check-eco. Electrical fails on two faults of the stage:
+
+- 28 pins at 1.642 ns against 1.5 ns at ss, the test enable of the SSS
+  unit's clock gates and its diodes: the split session put a buf_4 on
+  ``net9631``, whose driver ``load_slew9632`` is a buf_16, and the buf_4
+  took over its loads and half its 703 um. The split buffer now takes the
+  driver's master where the driver is a buffer (0a98c54).
+- ``eco1_cell_99/Y``, a new o21ai_0, at 27.08 fF against its 26.56 fF:
+  repair does not size a driver whose net it may not touch. New cells of
+  drive 0 now take drive 1 of their family (0a98c54).
+
+ECO 2's sign-off (from its patched copy, 3 jobs, to 18:45): SIGNOFF FAIL
+with 27 checks passed. Setup +0.025 ns, hold +0.051 ns, frozen passes,
+eco_cells 163 of 300, antenna 0 nets, routing, LVS, DRC, IR (0.504%),
+clocks, bench, coverage (99.65%, 99.46%) and mutants (26 of 30, 17 of 20)
+pass. Two checks fail:
+
+- equiv: 22 registers' next states differ from the patched RTL's
+  synthesis (``u_comb.rotate_sin[1]`` to ``[13]`` and others), one
+  register (``u_comb.rotate_sin[0]``) is unmatched and one is in one
+  netlist only, and 40 registers of the sorter (``u_sort.rows_low_i``) are
+  undecided. The patched synthesis keeps ``rotate_sin[0]``, which the
+  base's synthesis does not, so the two netlists number that register
+  differently, and the cone copy, which matches registers by name, did not
+  stop on it. The cause is not yet traced further, and the undecided
+  registers are not yet separated from it.
+- electrical: 14 slew pins at ss (worst ``eco2_cell_39/Y`` at 2.075 ns
+  against 1.495 ns) and 4 capacitance pins (``eco2_cell_39/Y`` 116.3 fF
+  against 80.58 fF; ``u_comb/g_engine[1].loop_saturated`` at 186.9 fF
+  against 163 fF, a base register whose output gained new loads).
+
+Its own checks: scan flush, four-state simulation and check-clock
+(3.171 ns, 0.502 ns) pass; check-eco fails on one item, engine 2's free
+rows (382 um2 in 32 decap cells against about 1,000 um2), since ECO 2's
+cells took most of that reserve.
+
+ECO 1 was staged again with 0a98c54 from 18:16; its figures follow in a
+later revision of this record.
 
 7. Not run
 ==========
 
 - The route repair stage was not run again; R22 reused R21's.
 - ``.ci/run`` was not run again locally.
-- At the time of this record: the sign-off of either ECO revision, and
-  the hand-off views of any revision.
+- At the time of this record: the sign-off of ECO 1's second stage run,
+  and the hand-off views of the ECO revisions (neither is signed off).

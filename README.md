@@ -18,29 +18,29 @@ passes. R22 is `make signoff` in R21's build folder: every stage up to the
 route repair stage was kept by its content stamp (R20: a clean checkout of
 310cab6 to detailed route; route repair of 1713a93, R21), and the run began
 at the new closing stage, followed by fill, sign-off, the own checks and
-the two ECO stages. The ECO revisions are not signed off yet (see Open).
+the two ECO stages. The ECO revisions are not signed off (see Open).
 The table gives the targets against the latest measured figures, each
 with its run and commit.
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.087 ns, sign-off extraction | R21: setup +0.085 ns | not routed in R21 | R22, 976b587 |
-| Hold | no violation at ff, -40 C | +0.053 ns | R21: +0.048 ns | - | R22, 976b587 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.087 ns, sign-off extraction | setup +0.075 ns | setup +0.025 ns | R22, 976b587; ECOs 46bafa4 |
+| Hold | no violation at ff, -40 C | +0.053 ns | +0.052 ns | +0.051 ns | R22, 976b587; ECOs 46bafa4 |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | bench passes | bench passes | R22 sign-off; ECO benches, ddf523f |
 | Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | - | - | R22, 976b587 |
 | Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R22, 976b587 |
-| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | R21: 99.44%, 99.28% | - | R22 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R21: 26 of 30, 17 of 20 | - | R22 sign-off |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | R21: flush passes | - | R22, 976b587 |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | R21: 3.178 ns and 0.515 ns | - | R22, 976b587 |
-| ECO readiness | 1.5 ns of loop stage slack | 1.870, 1.937 and 2.546 ns in engines 0 to 2 | R21: check-eco passes | - | R22, 976b587 |
+| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | R22 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | R22 sign-off |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | R22, 976b587; ECOs 46bafa4 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | 3.173 ns and 0.507 ns | 3.171 ns and 0.502 ns | R22, 976b587; ECOs 46bafa4 |
+| ECO readiness | 1.5 ns of loop stage slack | 1.870, 1.937 and 2.546 ns in engines 0 to 2 | check-eco passes | check-eco fails: engine 2's free rows at 382 um2 | R22, 976b587; ECOs 46bafa4 |
 | Global route | no overflow | 0 edges | - | - | R20, 310cab6 |
-| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | R21: routing, LVS, DRC pass | R21: router clean | R22, 976b587 |
-| Antenna | no violation | 0 nets | R21: 2 nets on met5 | R21: 5 nets before its last pass | R22, 976b587 |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner | R21: base slew net, 1 capacitance pin | - | R22, 976b587 |
-| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | R21: 0.494%, 0.504% | - | R22 sign-off |
-| ECO size | at most 300 cells added, moved or resized | - | R22 stage: 180 with its diodes | R21: 324 with diodes, stage stopped | R22, 46bafa4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | R21: SIGNOFF FAIL, 27 passed | not run | R22, 976b587 and 5985813 |
+| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | R22, 976b587; ECOs 46bafa4 |
+| Antenna | no violation | 0 nets | 0 nets | 0 nets | R22, 976b587; ECOs 46bafa4 |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner | 28 slew pins (1.642 ns), 1 capacitance pin | 14 slew pins (2.075 ns), 4 capacitance pins | R22, 976b587; ECOs 46bafa4 |
+| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | 0.504% | 0.504% | R22 sign-off |
+| ECO size | at most 300 cells added, moved or resized | - | 143 by sign-off, 180 with its diodes by the stage | 163 by sign-off, 237 with its diodes by the stage | R22, 46bafa4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed (electrical) | SIGNOFF FAIL, 27 passed (equiv, electrical) | R22, 976b587 and 5985813; ECOs 46bafa4 |
 
 ## Status
 
@@ -66,20 +66,28 @@ Closed, with the run that shows it:
 
 Open:
 
-- The ECO revisions are not signed off. In R22 ECO 1's stage (scripts of
-  46bafa4) routed with no antenna net after splitting five base nets that
-  carried diodes, at 180 cells with its diodes; its sign-off had not
-  finished when this was written. ECO 2's stage was still routing; a probe
-  of the same scripts on R21's base ended at 320 cells with its diodes,
-  over the 300 allowed (RV-16). Neither ECO revision has hand-off views.
+- The ECO revisions are not signed off (R22, ECO scripts of 46bafa4).
+  Both stages routed with no antenna net and stayed within 300 cells with
+  their diodes (ECO 1: 180; ECO 2: 237), and frozen passes for both.
+  ECO 1: SIGNOFF FAIL, 28 passed; electrical fails on 28 test-enable pins
+  at 1.642 ns behind a split buffer that was weaker than the driver it
+  relieved, and on one new o21ai_0 at 27.08 fF against 26.56 fF (RV-24).
+  Both causes are fixed in 0a98c54, and ECO 1 was being staged again on
+  it when this was written. ECO 2: SIGNOFF FAIL, 27 passed; equivalence
+  fails (22 registers of `u_comb.rotate_sin` differ, one is unmatched, 40
+  sorter registers undecided; RV-22) and electrical fails (a new cell at
+  116.3 fF and a base register at 186.9 fF; RV-23); its check-eco fails on
+  engine 2's free rows, which its cells used up. Neither ECO revision has
+  hand-off views.
 - Each router call on a routed database breaks the antenna rule on about
   ten nets it was not asked to change (RV-19); the passes repair them at
   the cost of diodes, which is what takes ECO 2 over its cell limit.
 - The route repair stage restarts its router on DRT-1231 (RV-17), and its
   antenna passes still run five repair iterations (RV-18); the closing and
   ECO stages run one.
-- Hand-off: the base's views are being built from R22 (`make handoff`);
-  R21's views passed `check-handoff`. The integration notes are in
+- Hand-off: `make handoff HANDOFF_REVISION=base` built the base's views
+  from R22 and `check-handoff` passed on them (ss setup 0.087 ns and ff
+  hold 0.053 ns equal sign-off's); no ECO revision has views. The integration notes are in
   `doc/integration.rst`, and their 1.0% IR share per rail is an allocation
   (R22 measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
