@@ -249,11 +249,12 @@ RV-21  minor    In a session that rewrites the guides of   The closing stage and
                 check_antennas read 2 nets where the same  router session, which reads the database
                 database has 4 in a fresh session and in   fresh, decides the passes.
                 sign-off (probe on R21's database).
-RV-22  serious  ECO 2's final netlist is not equivalent to None yet. The patched synthesis keeps         R22 ECO 2 sign-off, equiv          open
-                the patched RTL: 22 registers differ       rotate_sin[0], which the base's does not, and
-                (u_comb.rotate_sin), rotate_sin[0] is      the cone copy matches registers by name
-                unmatched, and 40 sorter registers are     without stopping on such a register.
-                undecided (R22 sign-off).
+RV-22  serious  ECO 2's final netlist is not equivalent to None yet. A likely cause is a register that   R22 ECO 2 sign-off, equiv          open
+                the patched RTL: 22 registers differ       one synthesis merges and the other keeps,
+                (u_comb.rotate_sin), rotate_sin[0] is      which the cone copy matching registers by
+                unmatched, u_comb._21778_ is a register of name did not map; not yet traced.
+                the final netlist only, and 40 sorter
+                registers are undecided (R22 sign-off).
 RV-23  serious  ECO 2 breaks slew and capacitance at ss:   None yet: the register's Q net is a held base R22 ECO 2 sign-off, electrical     open
                 eco2_cell_39/Y at 116.3 fF against 80.58   net whose new loads stay on it, and the new
                 fF and 2.075 ns, and the base register     cell drives a net that repair may not touch.

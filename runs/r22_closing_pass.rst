@@ -223,11 +223,14 @@ pass. Two checks fail:
   synthesis (``u_comb.rotate_sin[1]`` to ``[13]`` and others), one
   register (``u_comb.rotate_sin[0]``) is unmatched and one is in one
   netlist only, and 40 registers of the sorter (``u_sort.rows_low_i``) are
-  undecided. The patched synthesis keeps ``rotate_sin[0]``, which the
-  base's synthesis does not, so the two netlists number that register
-  differently, and the cone copy, which matches registers by name, did not
-  stop on it. The cause is not yet traced further, and the undecided
-  registers are not yet separated from it.
+  undecided. Both syntheses and both final netlists hold 15
+  ``rotate_sin`` registers, ``rotate_sin[0]`` among them; the check finds
+  one register only in the final netlist, ``u_comb._21778_``, a register
+  without a name of its own, which the patched synthesis does not hold as
+  such. A likely cause is a register that one synthesis merges and the
+  other keeps, which the cone copy (84 registers renumbered, 81 gates
+  copied) did not map; it is not yet traced, and the undecided registers
+  are not yet separated from it.
 - electrical: 14 slew pins at ss (worst ``eco2_cell_39/Y`` at 2.075 ns
   against 1.495 ns) and 4 capacitance pins (``eco2_cell_39/Y`` 116.3 fF
   against 80.58 fF; ``u_comb/g_engine[1].loop_saturated`` at 186.9 fF
