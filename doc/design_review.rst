@@ -214,14 +214,14 @@ RV-15  serious  Repair in the route repair stage's second  Every net with a diod
                 round stopped on RSZ-0074: a diode that    globally before repair, which rewrites its    1,323 to 1,388 such nets, none
                 antenna repair put on a routed net lay     guides and keeps its wires (flow/guides.tcl); stopped
                 outside the net's guides (R20c).           the ECO stage does the same.
-RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R22: both ECO stages routed with   open
-                no check_supplies in the last session;     repair while any net is over the ratio and a  no antenna net, ECO 1 at 180 cells
-                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    and ECO 2 at 237 with their
-                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver   diodes; neither signed off (RV-22
-                frozen exception named cells that the      (75b9677); neighbours keep their wires,       to RV-24)
+RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R22: ECO 1 signed off (175 cells   open
+                no check_supplies in the last session;     repair while any net is over the ratio and a  with diodes); ECO 2 routed with no
+                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    antenna net at 237 cells, not
+                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver   signed off (RV-22, RV-23)
+                frozen exception named cells that the      (75b9677); neighbours keep their wires,
                 patch no longer adds; ECO 2's loads on     passes of one iteration keep the best, nets
-                base nets took engine 1's loop stage to    with diodes split (d281bc5, f59bba6).
-                0.678 ns; in R21 ECO 2 stopped at 324
+                base nets took engine 1's loop stage to    with diodes split (d281bc5, f59bba6,
+                0.678 ns; in R21 ECO 2 stopped at 324      0a98c54).
                 cells, 161 of them diodes.
 RV-17  minor    The route repair stage's router stopped on None yet; the released list now holds for all R21 stage log                      open
                 DRT-1231 once in every round of R21, each  rounds, which removes repeats only.
@@ -260,10 +260,10 @@ RV-23  serious  ECO 2 breaks slew and capacitance at ss:   None yet: the registe
                 fF and 2.075 ns, and the base register     cell drives a net that repair may not touch.
                 u_comb/g_engine[1].loop_saturated at 186.9
                 fF against 163 fF (R22 sign-off).
-RV-24  serious  ECO 1 breaks slew on 28 test-enable pins   The split buffer takes the driver's master    ECO 1 staged again on 0a98c54      open
-                of the SSS unit (1.642 ns) after its split where the driver is a buffer; new cells of    (R22, second stage run)
+RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
+                the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
                 buf_16, and capacitance at a new o21ai_0
-                (27.08 fF against 26.56 fF) (R22
-                sign-off).
+                (27.08 fF against 26.56 fF) (R22, first
+                ECO 1 stage run).
 ====== ======== ========================================== ============================================= ================================== ==========

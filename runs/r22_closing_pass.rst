@@ -241,13 +241,29 @@ Its own checks: scan flush, four-state simulation and check-clock
 rows (382 um2 in 32 decap cells against about 1,000 um2), since ECO 2's
 cells took most of that reserve.
 
-ECO 1 was staged again with 0a98c54 from 18:16; its figures follow in a
-later revision of this record.
+ECO 1 was staged again with 0a98c54 from 18:16 (``make signoff-eco1
+SIGNOFF_FLAGS=--record``). Its repair gave 9 new cells of drive 0 drive 1;
+138 cells before routing; its router passes went 6, 3, 1 and 0 nets with
+no net left to split; the stage counts 175 cells with its diodes. Its
+sign-off, to 19:58:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssb_search_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.050 ns, hold +0.053 ns, eco_cells 138 of 300 (138 added, 0
+moved, 0 resized, 89 removed), frozen passes, antenna 0 nets, no slew or
+capacitance miss (worst slew the SRAM address pin at 0.637 ns against
+1.5 ns), IR 0.504%, power 115.8 mW, coverage 99.44% and 99.28%, mutants 26
+of 30 and 17 of 20. Its own checks pass: scan flush (16 chains), four-state
+simulation, check-clock (3.174 ns, 0.510 ns) and check-eco. Its rows in
+runs/signoff.csv are from this run.
 
 7. Not run
 ==========
 
 - The route repair stage was not run again; R22 reused R21's.
 - ``.ci/run`` was not run again locally.
-- At the time of this record: the sign-off of ECO 1's second stage run,
-  and the hand-off views of the ECO revisions (neither is signed off).
+- Hand-off views of the ECO revisions: ECO 1's were started after its
+  sign-off; ECO 2 is not signed off.
+- A whole ``make signoff`` from an empty build folder.

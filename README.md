@@ -18,29 +18,29 @@ passes. R22 is `make signoff` in R21's build folder: every stage up to the
 route repair stage was kept by its content stamp (R20: a clean checkout of
 310cab6 to detailed route; route repair of 1713a93, R21), and the run began
 at the new closing stage, followed by fill, sign-off, the own checks and
-the two ECO stages. The ECO revisions are not signed off (see Open).
+the two ECO stages. ECO 1 is signed off; ECO 2 is not (see Open).
 The table gives the targets against the latest measured figures, each
 with its run and commit.
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.087 ns, sign-off extraction | setup +0.075 ns | setup +0.025 ns | R22, 976b587; ECOs 46bafa4 |
-| Hold | no violation at ff, -40 C | +0.053 ns | +0.052 ns | +0.051 ns | R22, 976b587; ECOs 46bafa4 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.087 ns, sign-off extraction | setup +0.050 ns | setup +0.025 ns | R22, 976b587; ECOs 46bafa4 |
+| Hold | no violation at ff, -40 C | +0.053 ns | +0.053 ns | +0.051 ns | R22, 976b587; ECO 1 0a98c54; ECO 2 46bafa4 |
 | PSS search time | at most 16,000 cycles | 14,237 cycles | bench passes | bench passes | R22 sign-off; ECO benches, ddf523f |
 | Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | - | - | R22, 976b587 |
 | Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R22, 976b587 |
 | Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | R22 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | R22 sign-off |
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | R22, 976b587; ECOs 46bafa4 |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | 3.173 ns and 0.507 ns | 3.171 ns and 0.502 ns | R22, 976b587; ECOs 46bafa4 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | 3.174 ns and 0.510 ns | 3.171 ns and 0.502 ns | R22, 976b587; ECOs 46bafa4 |
 | ECO readiness | 1.5 ns of loop stage slack | 1.870, 1.937 and 2.546 ns in engines 0 to 2 | check-eco passes | check-eco fails: engine 2's free rows at 382 um2 | R22, 976b587; ECOs 46bafa4 |
 | Global route | no overflow | 0 edges | - | - | R20, 310cab6 |
 | Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | R22, 976b587; ECOs 46bafa4 |
 | Antenna | no violation | 0 nets | 0 nets | 0 nets | R22, 976b587; ECOs 46bafa4 |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner | 28 slew pins (1.642 ns), 1 capacitance pin | 14 slew pins (2.075 ns), 4 capacitance pins | R22, 976b587; ECOs 46bafa4 |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner | no miss | 14 slew pins (2.075 ns), 4 capacitance pins | R22, 976b587; ECOs 46bafa4 |
 | IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | 0.504% | 0.504% | R22 sign-off |
-| ECO size | at most 300 cells added, moved or resized | - | 143 by sign-off, 180 with its diodes by the stage | 163 by sign-off, 237 with its diodes by the stage | R22, 46bafa4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed (electrical) | SIGNOFF FAIL, 27 passed (equiv, electrical) | R22, 976b587 and 5985813; ECOs 46bafa4 |
+| ECO size | at most 300 cells added, moved or resized | - | 138 by sign-off, 175 with its diodes by the stage | 163 by sign-off, 237 with its diodes by the stage | R22, 46bafa4 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed (equiv, electrical) | R22, 976b587 and 5985813; ECO 1 0a98c54; ECO 2 46bafa4 |
 
 ## Status
 
@@ -61,24 +61,25 @@ Closed, with the run that shows it:
   extracted design, and sign-off's clocks check passes (R22).
 - ECO readiness: each engine's loop stage keeps over 1.5 ns (R22,
   check-eco).
+- ECO 1 is signed off: its stage on the base's routed database (R22, ECO
+  scripts of 0a98c54) gives SIGNOFF PASS with 29 checks passed (setup
+  +0.050 ns, hold +0.053 ns, 138 cells by sign-off, 175 with its diodes,
+  frozen passes), and its scan, four-state, clock and ECO own checks pass.
+  Its first R22 stage run on 46bafa4 failed electrical (RV-24), fixed in
+  0a98c54.
 - Both ECO patches pass their bench runs, and the ECO 2 bench fails the
   flag that ignores the engines' write qualification (DR-05, ddf523f).
 
 Open:
 
-- The ECO revisions are not signed off (R22, ECO scripts of 46bafa4).
-  Both stages routed with no antenna net and stayed within 300 cells with
-  their diodes (ECO 1: 180; ECO 2: 237), and frozen passes for both.
-  ECO 1: SIGNOFF FAIL, 28 passed; electrical fails on 28 test-enable pins
-  at 1.642 ns behind a split buffer that was weaker than the driver it
-  relieved, and on one new o21ai_0 at 27.08 fF against 26.56 fF (RV-24).
-  Both causes are fixed in 0a98c54, and ECO 1 was being staged again on
-  it when this was written. ECO 2: SIGNOFF FAIL, 27 passed; equivalence
-  fails (22 registers of `u_comb.rotate_sin` differ, one is unmatched, 40
-  sorter registers undecided; RV-22) and electrical fails (a new cell at
-  116.3 fF and a base register at 186.9 fF; RV-23); its check-eco fails on
-  engine 2's free rows, which its cells used up. Neither ECO revision has
-  hand-off views.
+- ECO 2 is not signed off (R22, ECO scripts of 46bafa4): its stage routed
+  with no antenna net at 237 cells with its diodes and frozen passes, but
+  SIGNOFF FAIL, 27 passed: equivalence fails (22 registers of
+  `u_comb.rotate_sin` differ, a register `u_comb._21778_` is in the final
+  netlist only, 40 sorter registers undecided; RV-22) and electrical fails
+  (a new cell at 116.3 fF and a base register at 186.9 fF; RV-23); its
+  check-eco fails on engine 2's free rows, which its cells used up. It has
+  no hand-off views.
 - Each router call on a routed database breaks the antenna rule on about
   ten nets it was not asked to change (RV-19); the passes repair them at
   the cost of diodes, which is what takes ECO 2 over its cell limit.
@@ -87,7 +88,8 @@ Open:
   ECO stages run one.
 - Hand-off: `make handoff HANDOFF_REVISION=base` built the base's views
   from R22 and `check-handoff` passed on them (ss setup 0.087 ns and ff
-  hold 0.053 ns equal sign-off's); no ECO revision has views. The integration notes are in
+  hold 0.053 ns equal sign-off's); ECO 1's views were started after its
+  sign-off and are not yet recorded; ECO 2 has none. The integration notes are in
   `doc/integration.rst`, and their 1.0% IR share per rail is an allocation
   (R22 measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
@@ -98,7 +100,7 @@ Open:
   (2a7857c) against the aim of 20; the flow half sets the time. It was not
   run again locally on the commits of R21 and R22, which change no stage
   that CI runs.
-- Release 1.0 is not made: the ECO revisions are not signed off, and
+- Release 1.0 is not made: ECO 2 is not signed off, and
   `make signoff` has not run whole from an empty build folder with the
   current stages (R22 reused the stages up to route repair by their
   content stamps).
