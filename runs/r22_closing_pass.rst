@@ -259,11 +259,24 @@ of 30 and 17 of 20. Its own checks pass: scan flush (16 chains), four-state
 simulation, check-clock (3.174 ns, 0.510 ns) and check-eco. Its rows in
 runs/signoff.csv are from this run.
 
+``make handoff HANDOFF_REVISION=eco1`` then built ECO 1's views from its
+final database with its sign-off's extraction, and ``check-handoff``
+passed on them:
+
+.. code-block:: text
+
+   liberty     ss_100C_1v60: 51 registered outputs, worst clock-to-output 5.636 ns at scan_out[3]
+   liberty     tt_025C_1v80: 51 registered outputs, worst clock-to-output 3.090 ns at scan_out[14]
+   liberty     ff_n40C_1v95: 51 registered outputs, worst clock-to-output 1.985 ns at scan_out[14]
+   timing      ss_100C_1v60: setup 0.050 ns, hold 0.368 ns, parasitics signoff
+   timing      tt_025C_1v80: setup 4.891 ns, hold 0.133 ns, parasitics signoff
+   timing      ff_n40C_1v95: setup 5.251 ns, hold 0.053 ns, parasitics signoff
+   PASS check-handoff build/handoff/eco1: 14 views complete and consistent
+
 7. Not run
 ==========
 
 - The route repair stage was not run again; R22 reused R21's.
 - ``.ci/run`` was not run again locally.
-- Hand-off views of the ECO revisions: ECO 1's were started after its
-  sign-off; ECO 2 is not signed off.
+- Hand-off views of ECO 2, which is not signed off.
 - A whole ``make signoff`` from an empty build folder.

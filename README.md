@@ -88,8 +88,8 @@ Open:
   ECO stages run one.
 - Hand-off: `make handoff HANDOFF_REVISION=base` built the base's views
   from R22 and `check-handoff` passed on them (ss setup 0.087 ns and ff
-  hold 0.053 ns equal sign-off's); ECO 1's views were started after its
-  sign-off and are not yet recorded; ECO 2 has none. The integration notes are in
+  hold 0.053 ns equal sign-off's), and `HANDOFF_REVISION=eco1` built
+  ECO 1's, which pass `check-handoff` too (R22); ECO 2 has none. The integration notes are in
   `doc/integration.rst`, and their 1.0% IR share per rail is an allocation
   (R22 measured 0.50%).
 - Mutant 23 is equivalent only while firmware holds the trajectories during
