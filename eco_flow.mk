@@ -67,6 +67,7 @@ $(ECO_ROOT)/%/flow/results/6_0_patch.tcl: $(ECO_ROOT)/%/flow/results/1_synth.v $
 	$(PYTHON_EXE) scripts/eco_cones.py --base $(ECO_BASE_SYNTH) --new $< --final $(ECO_BASE_NETLIST) \
 	  --liberty $(ECO_KIT_LIBERTY) --lef $(ECO_ROOT)/$*/flow/views/*.lef --prefix $* \
 	  --work $(ECO_ROOT)/$*/flow/objects/cones --patch $@ --report $(ECO_ROOT)/$*/flow/reports/6_0_cones.txt \
+	  --named $(ECO_ROOT)/$*/flow/results/1_synth_named.v \
 	  2>&1 | tee $(ECO_ROOT)/$*/flow/logs/6_0_cones.log
 
 # ----------------------------------------------------------------------------

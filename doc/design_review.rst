@@ -186,7 +186,7 @@ RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL
 4. Findings of the release pass
 ================================
 
-Runs R20 to R22, their route repair and closing stages and the probes of the ECO stages
+Runs R20 to R23, their route repair and closing stages and the probes of the ECO stages
 showed the faults in the following table.
 
 ====== ======== ========================================== ============================================= ================================== ==========
@@ -249,21 +249,36 @@ RV-21  minor    In a session that rewrites the guides of   The closing stage and
                 check_antennas read 2 nets where the same  router session, which reads the database
                 database has 4 in a fresh session and in   fresh, decides the passes.
                 sign-off (probe on R21's database).
-RV-22  serious  ECO 2's final netlist is not equivalent to None yet. A likely cause is a register that   R22 ECO 2 sign-off, equiv          open
-                the patched RTL: 22 registers differ       one synthesis merges and the other keeps,
-                (u_comb.rotate_sin), rotate_sin[0] is      which the cone copy matching registers by
-                unmatched, u_comb._21778_ is a register of name did not map; not yet traced.
-                the final netlist only, and 40 sorter
-                registers are undecided (R22 sign-off).
-RV-23  serious  ECO 2 breaks slew and capacitance at ss:   None yet: the register's Q net is a held base R22 ECO 2 sign-off, electrical     open
-                eco2_cell_39/Y at 116.3 fF against 80.58   net whose new loads stay on it, and the new
-                fF and 2.075 ns, and the base register     cell drives a net that repair may not touch.
-                u_comb/g_engine[1].loop_saturated at 186.9
-                fF against 163 fF (R22 sign-off).
+RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patched RTL numbers          Probe of ECO 2 on R23's global     open
+                the patched RTL: 22 registers differ       registers without a name of their own afresh  route, equiv only: 23 differ, 1
+                (u_comb.rotate_sin), rotate_sin[0] is      (84 in ECO 2, among them the rotation table's unmatched, 40 undecided; base
+                unmatched, u_comb._21778_ is a register of output stage: the base's u_comb/_21778_ is    names alone: 12 undecided; with
+                the final netlist only, and 40 sorter      _21632_), and builds modules whose RTL did    the base's modules (33 of 37):
+                registers are undecided (R22 sign-off).    not change anew (ECO 2's u_sort), whose       pass
+                                                           square rows the proof leaves undecided. The
+                                                           cone script now writes the netlist that
+                                                           sign-off compares: the base's own modules
+                                                           where the change does not reach, the new ones
+                                                           elsewhere with the base's names for
+                                                           renumbered registers, held to the new netlist
+                                                           by simulation of every cone end.
+RV-23  serious  ECO 2 breaks slew and capacitance at ss:   read_spef drops the placement estimate of     Probe of ECO 2 on R23's global     open
+                eco2_cell_39/Y at 116.3 fF against 80.58   every net that the base's extraction does not route: 296 nets estimated, repair
+                fF and 2.075 ns, and the new register      name, so repair read the ECO's new nets as    resized 10 cells and put in 8
+                u_comb/g_engine[1].loop_saturated at 186.9 pin capacitance alone (eco2_net_2: 0.113 pF   buffers, no new net over a limit
+                fF against 163 fF (R22 sign-off).          by estimate, 0.004 pF after read_spef). New   by estimate
+                                                           nets and changed base nets are now estimated
+                                                           again after read_spef, net by net.
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
                 buf_16, and capacitance at a new o21ai_0
                 (27.08 fF against 26.56 fF) (R22, first
                 ECO 1 stage run).
+RV-25  minor    The ECO stage gives up every reserve cell  Reserve cells whose sites no new or moved     Probe of ECO 2 on R23's global     open
+                within 10 um of a new cell and keeps none: cell took go back in place under their base   route: 40 of 48 put back, engine 2
+                R22's ECO 2 left engine 2 with 382 um2 of  names after legalization. check-eco counts a  at 862 um2 of decap cells and 38
+                its reserve, and check-eco failed on it.   revision's logic cells inside the reserve     um2 of its own cells
+                                                           toward it, since the reserve is room for
+                                                           them.
 ====== ======== ========================================== ============================================= ================================== ==========

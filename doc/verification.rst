@@ -152,9 +152,11 @@ check-clock         clk insertion at most 3.5 ns and skew at most    skew limit 
                     slow corner
 check-eco           1.5 ns of setup slack into each combiner         slack demand raised to 10 ns
                     engine's write registers, about 1,000 um2 of
-                    free rows beside each engine, the saturation
-                    nets, write enables, accumulate selects and the
-                    STATUS clear decode and free bit 6
+                    free rows beside each engine (900 needed, an
+                    ECO revision's own cells inside counted), the
+                    saturation nets, write enables, accumulate
+                    selects and the STATUS clear decode and free
+                    bit 6
 =================== ================================================ ========================================
 
 The results so far are listed in the following table. Run R13 is the first

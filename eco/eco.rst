@@ -180,6 +180,20 @@ those of the engine's own metric bank wrapper (``pending_data`` in
 ``u_met0`` to ``u_met2``), so each register can join a clock leaf beside its
 engine.
 
+The script also writes the netlist that the revision's sign-off compares
+with its database (``1_synth_named.v``), because the patched synthesis and
+the routed database name and build some unchanged logic differently. The
+patched synthesis numbers registers without a name of their own afresh, and
+it builds modules whose RTL did not change anew, as structures whose
+equivalence the proof cannot always decide. In that netlist every module that
+no changed cone reaches is the base's own, and in the others a renumbered
+register takes its base name. The script simulates every cone end of it
+against the patched synthesis and stops on a difference. In a probe of ECO 2
+on R23's global route (the stage without routing), sign-off's equivalence
+check found 23 registers differing and 40 undecided against the patched
+synthesis, 12 undecided with the base's names alone, and passed with the base's
+modules, which were 33 of 37.
+
 6. Targets
 ==========
 

@@ -544,6 +544,7 @@ if {[file exists $chain_list]} {
 # The ECO reserve near new cells is given up to them
 set radius [expr {$::env(ECO_RESERVE_RADIUS) * $dbu}]
 set freed 0
+set freed_reserve {}
 foreach inst [$block getInsts] {
   if {![string match eco_reserve_* [$inst getName]]} {
     continue
@@ -552,6 +553,8 @@ foreach inst [$block getInsts] {
   foreach cell $new_cells {
     lassign [center $cell] cx cy
     if {abs($cx - $x) < $radius && abs($cy - $y) < $radius} {
+      lappend freed_reserve [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                               [$inst getOrient] [$inst getPlacementStatus]]
       remove_cell $inst
       incr freed
       break
@@ -704,6 +707,36 @@ if {[info exists ::env(ECO_SLOW_SPEF)] && $::env(ECO_SLOW_SPEF) ne ""} {
   read_spef -corner fast $::env(ECO_FAST_SPEF)
   unsuppress_message STA 1648
   unsuppress_message STA 1650
+  # read_spef drops the placement estimate of every net that the base's
+  # extraction does not hold, so that the ECO's new nets read as pin
+  # capacitance alone and repair passed over them: R22's ECO 2 left
+  # eco2_cell_39 at 116.3 fF and a new saturation register at 186.9 fF in
+  # sign-off (a probe on R23's global route read 0.113 pF by estimate and
+  # 0.004 pF after read_spef on eco2_net_2). New nets and the base nets
+  # whose pins changed are estimated again, net by net.
+  set estimated 0
+  set unnamed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        ([dict exists $start_nets $name] && ![dict exists $touched $name])} {
+      continue
+    }
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] != 1} {
+      set sta_net [get_nets -quiet [string map {\\ ""} $name]]
+    }
+    if {[llength $sta_net] != 1} {
+      lappend unnamed $name
+      continue
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  if {[llength $unnamed] > 0} {
+    error "[llength $unnamed] changed nets not found for their estimate, for example [lindex $unnamed 0]"
+  }
+  puts "ECO parasitics: $estimated new or changed nets estimated by placement over the base's extraction"
 }
 # The loop stage of each engine is repaired to 1.6 ns of slack, as in the
 # base's route repair stage, so that the revision keeps the 1.5 ns that
@@ -759,6 +792,47 @@ foreach inst [$block getInsts] {
   }
 }
 legalize
+
+# Reserve cells whose sites no new or moved cell took go back in place, with
+# their base names, so that the revision keeps that room for the other ECO
+set taken {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_state [$inst getName]] && [dict get $start_state [$inst getName]] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach entry $freed_reserve {
+  lassign $entry name master_name location orient status
+  set master [[ord::get_db] findMaster $master_name]
+  lassign $location x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set free 1
+  foreach box $taken {
+    lassign $box bx by bx_max by_max
+    if {$x < $bx_max && $bx < $x_max && $y < $by_max && $by < $y_max} {
+      set free 0
+      break
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  set decap [odb::dbInst_create $block $master $name]
+  $decap setOrient $orient
+  $decap setLocation $x $y
+  $decap setPlacementStatus $status
+  set removed [lsearch -all -inline -not -exact $removed $name]
+  incr restored
+}
+if {$restored > 0} {
+  global_connect
+}
+puts "ECO reserve: $restored of [llength $freed_reserve] decap cells put back"
 
 # ----------------------------------------------------------------------------
 # Cell count

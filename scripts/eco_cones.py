@@ -116,10 +116,12 @@ class FlatNetlist:
 
     def __init__(self, path, library):
         modules = gate_netlist.read_netlist(path)
+        self.modules = modules
         self.top = gate_netlist.top_module(modules)
         self.library = library
         self.alias = {}
         self.cells = {}
+        self.module_of = {}
         self.flatten(modules, self.top, "")
 
         self.driver = {}
@@ -168,6 +170,8 @@ class FlatNetlist:
         self.alias[inner] = outer
 
     def flatten(self, modules, module, prefix):
+        self.module_of[prefix] = module.name
+
         def flat(bit):
             return bit if bit.startswith("1'b") else prefix + bit
 
@@ -570,6 +574,157 @@ def pair_generated_registers(base, new, base_only, new_only):
 
 
 # ----------------------------------------------------------------------------
+# Netlist with the base's register names
+# ----------------------------------------------------------------------------
+
+MODULE_HEAD = re.compile(r"^\s*module\s+(?:\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*))")
+PLAIN = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+
+
+def word(name):
+    """A plain identifier as a whole word of Verilog text."""
+    return re.compile(r"(?<![A-Za-z0-9_$\\])" + re.escape(name) + r"(?![A-Za-z0-9_$])")
+
+
+def module_blocks(lines):
+    """Line spans of each module of a netlist, by module name."""
+    bounds = {}
+    start = None
+    for index, line in enumerate(lines):
+        match = MODULE_HEAD.match(line)
+        if match:
+            start = (match.group(1) or match.group(2), index)
+        elif line.strip().startswith("endmodule") and start is not None:
+            bounds[start[0]] = (start[1], index)
+            start = None
+    return bounds
+
+
+def rename_registers(text, module, names):
+    """Module text with registers renamed; other identifiers in the way take a suffix."""
+    for old in names:
+        declaration = re.compile(r"^\s*\S+\s+" + re.escape(old) + r"\s*\(", re.MULTILINE)
+        if len(declaration.findall(text)) != 1:
+            raise ConeError(f"register {old} is not declared once in module {module}")
+    holders = {old: f"eco_name_holder_{index}_" for index, old in enumerate(sorted(names))}
+    for old, holder in holders.items():
+        if word(holder).search(text):
+            raise ConeError(f"{holder} is already a name in module {module}")
+        text = word(old).sub(holder, text)
+    for new in names.values():
+        if word(new).search(text):
+            aside = new + "eco_"
+            if word(aside).search(text):
+                raise ConeError(f"{aside} is already a name in module {module}")
+            text = word(new).sub(aside, text)
+    for old, holder in holders.items():
+        text = word(holder).sub(names[old], text)
+    return text
+
+
+def cone_prefixes(netlist, nets):
+    """Instances whose gates lie in the fan-in cones of some nets."""
+    prefixes = set()
+    for net in netlist.order(nets):
+        if net in netlist.driver:
+            cell_name = netlist.driver[net][0]
+            if not netlist.is_leaf(netlist.cells[cell_name]):
+                prefixes.add(prefix_of(cell_name))
+    return prefixes
+
+
+def prefix_of(name):
+    head, _, _ = name.rpartition("/")
+    return head + "/" if head else ""
+
+
+def write_composed(base_path, new_path, output, base, new, renamed, changed_prefixes):
+    """The changed RTL's netlist as the database can match it.
+
+    A module that the change does not reach is written as the base's own,
+    since synthesis of the changed RTL may build an unchanged module anew, as
+    a structure that an equivalence proof cannot always decide. The other
+    modules are the new netlist's, in which a register that synthesis
+    numbered afresh takes its base name.
+    """
+    by_module = defaultdict(dict)
+    for new_name, base_name in renamed.items():
+        new_prefix, _, new_leaf = new_name.rpartition("/")
+        base_prefix, _, base_leaf = base_name.rpartition("/")
+        if new_prefix != base_prefix:
+            raise ConeError(f"{new_name} is paired with {base_name} in another instance")
+        if not (PLAIN.fullmatch(new_leaf) and PLAIN.fullmatch(base_leaf)):
+            raise ConeError(f"{new_name} or {base_name} is not a plain name")
+        module = new.module_of.get(prefix_of(new_name))
+        if module is None:
+            raise ConeError(f"no module is known for the instance of {new_name}")
+        by_module[module][new_leaf] = base_leaf
+
+    # Modules of changed instances, of a new port list, or of the top are the new netlist's
+    changed_modules = {new.module_of[prefix] for prefix in changed_prefixes if prefix in new.module_of}
+    changed_modules.add(new.top.name)
+    for name, module in new.modules.items():
+        other = base.modules.get(name)
+        if other is None or (module.ports, module.directions, module.ranges) != \
+                (other.ports, other.directions, other.ranges):
+            changed_modules.add(name)
+
+    with open(base_path) as handle:
+        base_lines = handle.read().split("\n")
+    with open(new_path) as handle:
+        lines = handle.read().split("\n")
+    base_bounds = module_blocks(base_lines)
+    bounds = module_blocks(lines)
+    for name in new.modules:
+        if name not in bounds:
+            raise ConeError(f"module {name} is not found in the text of {new_path}")
+
+    kept = []
+    for name, (first, last) in sorted(bounds.items(), key=lambda item: -item[1][0]):
+        if name in changed_modules:
+            text = "\n".join(lines[first:last + 1])
+            if by_module.get(name):
+                text = rename_registers(text, name, by_module[name])
+            lines[first:last + 1] = text.split("\n")
+        else:
+            if name not in base_bounds:
+                raise ConeError(f"module {name} is not found in the text of {base_path}")
+            base_first, base_last = base_bounds[name]
+            lines[first:last + 1] = base_lines[base_first:base_last + 1]
+            kept.append(name)
+    with open(output, "w") as handle:
+        handle.write("// Generated by scripts/eco_cones.py: the synthesized netlist of the changed RTL, with the\n")
+        handle.write("// base's modules where the change does not reach and the base's register names elsewhere\n")
+        handle.write("\n".join(lines))
+    return sorted(kept), sorted(changed_modules)
+
+
+def check_composed(path, library, new, renamed):
+    """Simulated cone ends of the written netlist against the new netlist's."""
+    composed = FlatNetlist(path, library)
+    composed_model = Model(composed, {})
+    new_model = Model(new, renamed)
+    state = state_word_source(set())
+    composed_model.evaluate(list(composed.driver) + list(composed.loads) + list(composed.outputs.values()), state)
+    new_model.evaluate(list(new.driver) + list(new.loads) + list(new.outputs.values()), state)
+    composed_ends = endpoints(composed)
+    differing = []
+    for (kind, name, pin), net in endpoints(new).items():
+        end = (kind, renamed.get(name, name), pin)
+        if end not in composed_ends:
+            raise ConeError(f"{end[1]}/{pin} of the new netlist is not in the written netlist")
+        if kind == "clock":
+            continue
+        if composed_model.word[composed_ends[end]] != new_model.word[net]:
+            differing.append(f"{end[1]}/{pin}")
+    if len(composed_ends) != len(endpoints(new)):
+        raise ConeError("the written netlist and the new netlist have different cone ends")
+    if differing:
+        raise ConeError(f"the written netlist differs from the new netlist at {len(differing)} cone ends, "
+                        f"for example {differing[0]}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -585,6 +740,7 @@ def main():
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--patch", required=True, help="Tcl edits for flow/eco.tcl")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--named", help="the new netlist with the base's unchanged modules and register names")
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
 
@@ -708,6 +864,23 @@ def main():
         handle.write(f"#   {options.base}\n#   {options.new}\n")
         handle.write("\n".join(registers + patch.lines + lines) + "\n")
 
+    # Instances that the change reaches, for the netlist that sign-off compares
+    kept = []
+    if options.named:
+        changed_prefixes = set()
+        for kind, name, pin in changed:
+            changed_prefixes.add(prefix_of(name) if kind != "port" else "")
+            changed_prefixes |= cone_prefixes(new, [new_ends[(kind, name, pin)]])
+            changed_prefixes |= cone_prefixes(base, [base_ends[(kind, renamed.get(name, name), pin)]])
+        for name in added + replaced:
+            changed_prefixes.add(prefix_of(name))
+            changed_prefixes |= cone_prefixes(new, [net for _, net in new.inputs_of(new.cells[name])])
+        for name in removed:
+            changed_prefixes.add(prefix_of(name))
+        kept, rewritten = write_composed(options.base, options.new, options.named, base, new, renamed,
+                                         changed_prefixes)
+        check_composed(options.named, library, new, renamed)
+
     gate_masters = Counter(master for _, master, _ in patch.gates)
     with open(options.report, "w") as handle:
         handle.write(f"registers added       {len(added)}\n")
@@ -717,7 +890,10 @@ def main():
         handle.write(f"cone ends proved      {len(claims) - len(unproven)} of {len(claims)} with a new shape\n")
         handle.write(f"cone ends changed     {len(changed)}\n")
         handle.write(f"base nets reused      {len(reused)} by proof\n")
-        handle.write(f"gates copied          {len(patch.gates)}\n\n")
+        handle.write(f"gates copied          {len(patch.gates)}\n")
+        if options.named:
+            handle.write(f"modules of the base   {len(kept)} of {len(new.modules)} in the written netlist\n")
+        handle.write("\n")
         for name in added:
             handle.write(f"added     {name} {new.cells[name].master}\n")
         for name in removed:
@@ -730,6 +906,9 @@ def main():
             handle.write(f"changed   {name}{'/' + pin if pin else ''}\n")
         for master, count in sorted(gate_masters.items()):
             handle.write(f"gate      {master} {count}\n")
+        if options.named:
+            for name in rewritten:
+                handle.write(f"module    {name} from the new netlist\n")
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(replaced)} replaced, "
           f"{len(renamed)} renumbered, {len(changed)} cone ends changed, {len(patch.gates)} gates copied")
 

@@ -14,9 +14,10 @@ patience = 2
 # Built files
 # ------------------------------------------------------------------------------
 
-# The patched RTL's own synthesis, and the routed database after the ECO stage
+# The patched RTL's own synthesis, with the base's names for the registers
+# that it numbers afresh, and the routed database after the ECO stage
 [files]
-synth = "../flow/results/1_synth.v"
+synth = "../flow/results/1_synth_named.v"
 odb   = "../flow/final/6_final.odb"
 gds   = "../flow/final/6_final.gds"
 

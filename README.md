@@ -74,12 +74,20 @@ Open:
 
 - ECO 2 is not signed off (R22, ECO scripts of 46bafa4): its stage routed
   with no antenna net at 237 cells with its diodes and frozen passes, but
-  SIGNOFF FAIL, 27 passed: equivalence fails (22 registers of
-  `u_comb.rotate_sin` differ, a register `u_comb._21778_` is in the final
-  netlist only, 40 sorter registers undecided; RV-22) and electrical fails
-  (a new cell at 116.3 fF and a base register at 186.9 fF; RV-23); its
-  check-eco fails on engine 2's free rows, which its cells used up. It has
-  no hand-off views.
+  SIGNOFF FAIL, 27 passed, on equivalence (RV-22) and electrical (RV-23),
+  and its check-eco failed on engine 2's free rows (RV-25). The causes are
+  found and fixed in the ECO scripts, each shown on a probe of the ECO 2
+  stage on R23's global route without routing, and none yet on a routed
+  base: the cone script now writes the netlist that sign-off compares, with
+  the base's own modules where the change does not reach and the base's
+  names for renumbered registers (sign-off's equivalence check passes on the
+  probe); new nets are estimated again after the base's extraction is read,
+  which had left them at pin capacitance for repair; and reserve cells that
+  no new cell needs go back in place.
+- R23, a whole `make signoff` from an empty build folder on 676f311, is
+  running. Its stages repeat R20's figures so far (global route setup
+  -0.170 ns, hold 0.038 ns), and its detailed route reached no marker in
+  1 hour 16 minutes.
 - Each router call on a routed database breaks the antenna rule on about
   ten nets it was not asked to change (RV-19); the passes repair them at
   the cost of diodes, which is what takes ECO 2 over its cell limit.
