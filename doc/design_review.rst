@@ -275,10 +275,11 @@ RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer take
                 buf_16, and capacitance at a new o21ai_0
                 (27.08 fF against 26.56 fF) (R22, first
                 ECO 1 stage run).
-RV-25  minor    The ECO stage gives up every reserve cell  Reserve cells whose sites no new or moved     Probe of ECO 2 on R23's global     open
-                within 10 um of a new cell and keeps none: cell took go back in place under their base   route: 40 of 48 put back, engine 2
-                R22's ECO 2 left engine 2 with 382 um2 of  names after legalization. check-eco counts a  at 862 um2 of decap cells and 38
-                its reserve, and check-eco failed on it.   revision's logic cells inside the reserve     um2 of its own cells
-                                                           toward it, since the reserve is room for
-                                                           them.
+RV-25  minor    check-eco failed on ECO 2's revision with  Reserve cells whose sites no new or moved     Probe of ECO 2 on R23's global     open
+                engine 2 at 382 um2 of free rows (R22):    cell took go back in place under their base   route: 40 of 48 reserve cells put
+                the stage gives up every reserve cell      names after legalization. check-eco reads the back; engine 2 at 923.4 um2 free
+                within 10 um of a new cell and keeps none, free rows as the reserve's sites that no      against the base's 960.9
+                and the check counted the reserve's decap  logic cell or tap takes, and a bar of 961 um2
+                cells alone, not the free sites that they  was seen to fail on R23's detailed route.
+                hold.
 ====== ======== ========================================== ============================================= ================================== ==========

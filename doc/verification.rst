@@ -150,13 +150,13 @@ check-utilization   Synthesized cell area over core less macros,     target set 
 check-clock         clk insertion at most 3.5 ns and skew at most    skew limit lowered to 0.01 ns
                     0.7 ns over every register and SRAM clock pin,
                     slow corner
-check-eco           1.5 ns of setup slack into each combiner         slack demand raised to 10 ns
-                    engine's write registers, about 1,000 um2 of
-                    free rows beside each engine (900 needed, an
-                    ECO revision's own cells inside counted), the
-                    saturation nets, write enables, accumulate
-                    selects and the STATUS clear decode and free
-                    bit 6
+check-eco           1.5 ns of setup slack into each combiner         slack demand raised to 10 ns;
+                    engine's write registers, about 1,000 um2 of     free rows demand raised to
+                    free rows beside each engine (900 needed: sites  961 um2 (run once, R23)
+                    of the reserve that no logic cell or tap
+                    takes), the saturation nets, write enables,
+                    accumulate selects and the STATUS clear decode
+                    and free bit 6
 =================== ================================================ ========================================
 
 The results so far are listed in the following table. Run R13 is the first

@@ -6,6 +6,7 @@
 # CHECK_SPEF, if set, its slow-corner parasitics
 set check_odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/flow/final/6_final.odb"}]
 set slack_limit [expr {[info exists ::env(ECO_SLACK_LIMIT)] ? $::env(ECO_SLACK_LIMIT) : 1.5}]
+set free_limit  [expr {[info exists ::env(ECO_FREE_LIMIT)] ? $::env(ECO_FREE_LIMIT) : 900.0}]
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
@@ -70,16 +71,14 @@ for {set engine 0} {$engine < 3} {incr engine} {
 # Free rows
 # ----------------------------------------------------------------------------
 
-# The reserve is the room for ECO cells, so the logic cells that an ECO
-# revision places inside it count toward it. The base has none there.
+# The reserve is the rows that the engine's decap cells span. Its free
+# room is every site there that no logic cell or tap takes, so that an ECO
+# revision's own cells and the fill beside them are read as they stand.
 for {set engine 0} {$engine < 3} {incr engine} {
-  set area 0.0
-  set count 0
   set region {}
+  set count 0
   foreach inst [$block getInsts] {
     if {[string match "eco_reserve_${engine}_*" [$inst getName]]} {
-      set master [$inst getMaster]
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
       incr count
       set box [$inst getBBox]
       if {$region eq ""} {
@@ -91,25 +90,33 @@ for {set engine 0} {$engine < 3} {incr engine} {
       }
     }
   }
-  set used 0.0
+  if {$region eq ""} {
+    verdict "engine $engine free rows" 0 "no reserve cells found"
+    continue
+  }
+  lassign $region lx ly ux uy
+  set taken 0.0
   set cells 0
-  if {$region ne ""} {
-    lassign $region lx ly ux uy
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]] || [$master isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[$box xMin] >= $lx && [$box xMax] <= $ux && [$box yMin] >= $ly && [$box yMax] <= $uy} {
-        set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__(fill|decap)_} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {min($ux, [$box xMax]) - max($lx, [$box xMin])}]
+    set dy [expr {min($uy, [$box yMax]) - max($ly, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set taken [expr {$taken + double($dx) * $dy / $dbu / $dbu}]
+      if {![string match *__tapvpwrvgnd_* [$master getName]]} {
         incr cells
       }
     }
   }
-  verdict "engine $engine free rows" [expr {$area + $used >= 900.0}] \
-    [format "%.0f um2 held by %d decap cells and %.0f um2 by %d logic cells in the reserve, about 1,000 um2 planned" \
-      $area $count $used $cells]
+  set area [expr {double($ux - $lx) * ($uy - $ly) / $dbu / $dbu}]
+  set free [expr {$area - $taken}]
+  verdict "engine $engine free rows" [expr {$free >= $free_limit}] \
+    [format "%.1f um2 free of %.1f um2 spanned by %d reserve cells, %d logic cells inside, about 1,000 um2 planned" \
+      $free $area $count $cells]
 }
 
 # ----------------------------------------------------------------------------

@@ -82,8 +82,9 @@ Open:
   the base's own modules where the change does not reach and the base's
   names for renumbered registers (sign-off's equivalence check passes on the
   probe); new nets are estimated again after the base's extraction is read,
-  which had left them at pin capacitance for repair; and reserve cells that
-  no new cell needs go back in place.
+  which had left them at pin capacitance for repair; reserve cells that no
+  new cell needs go back in place; and check-eco reads the free rows as the
+  reserve's free sites, where it counted its decap cells alone.
 - R23, a whole `make signoff` from an empty build folder on 676f311, is
   running. Its stages repeat R20's figures so far (global route setup
   -0.170 ns, hold 0.038 ns), and its detailed route reached no marker in
