@@ -15,7 +15,7 @@ from an earlier run. The run is longer than one working session (about 8
 hours to the base's sign-off), so its stages are saved as they end, and the
 run goes on in the same build folder with the same command, where the
 content stamps keep every finished stage. This record covers the stages up
-to route repair.
+to route repair, which ended at 02:32.
 
 2. Synthesis to detailed route
 ==============================
@@ -31,9 +31,24 @@ ended clean after each. Detailed routing ended at 23:35, 1 hour 55
 minutes after it started, with 3,480,029 um of wire, 665,471 vias and 10
 nets over the antenna ratio, R20's figures.
 
-The route repair stage started at 23:35. Its first round read setup
--0.379 ns, hold 0.036 ns and a loop stage of 0.976 ns, and changed 293
-cells and 852 nets with 548 neighbouring nets, R21's figures.
+The route repair stage ran from 23:35 to 02:32 at 14 threads, 40 minutes
+less than R21's, with R21's figures in every round, given in the following
+table (the stage's own extraction before each round's repair).
+
+======= ========== ========== =============== ============= ==================================
+Round   Setup (ns) Hold (ns)  Loop stage (ns) Cells changed DRT-1231 restart
+======= ========== ========== =============== ============= ==================================
+1       -0.379     0.036      0.976           293           ``u_sort/cand_mag[49]``
+2       -0.022     0.033      1.548           36            one
+3       0.044      0.055      1.858           14            ``u_seq/par_phase[4]``
+4       0.084      0.052      1.876           report only   -
+======= ========== ========== =============== ============= ==================================
+
+It changed 343 cells apart from its diodes and left 4 nets over the antenna
+ratio, the same 4 as R21 (``u_comb/net5761``, ``u_comb/net5704``,
+``g_lane[0].u_lane/_03316_`` and ``u_comb/_00296_``), which the closing
+stage mends. The closing stage started at 02:32 and was stopped with the
+session in its first round.
 
 3. ECO 2 probes
 ===============
@@ -109,7 +124,7 @@ as it must.
 4. Not run
 ==========
 
-- The closing stage, fill, sign-off, the own checks and the ECO stages of
-  R23 (the next part of the run).
+- The closing stage (stopped in its first round), fill, sign-off, the own
+  checks and the ECO stages of R23, which are the next part of the run.
 - The ECO probes were not routed, and the electrical figures of the probe
   are placement estimates, not sign-off's extraction.

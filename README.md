@@ -85,10 +85,12 @@ Open:
   which had left them at pin capacitance for repair; reserve cells that no
   new cell needs go back in place; and check-eco reads the free rows as the
   reserve's free sites, where it counted its decap cells alone.
-- R23, a whole `make signoff` from an empty build folder on 676f311, is
-  running. Its stages repeat R20's figures so far (global route setup
-  -0.170 ns, hold 0.038 ns), and its detailed route reached no marker in
-  1 hour 16 minutes.
+- R23, a whole `make signoff` from an empty build folder on 676f311, has
+  run to the end of the route repair stage (`runs/r23_empty_build.rst`),
+  with R20's and R21's figures at every stage (route repair: setup
+  +0.084 ns, hold 0.052 ns, loop stage 1.876 ns, 4 antenna nets for the
+  closing stage). Its closing stage, sign-off, own checks and ECO stages
+  have not run.
 - Each router call on a routed database breaks the antenna rule on about
   ten nets it was not asked to change (RV-19); the passes repair them at
   the cost of diodes, which is what takes ECO 2 over its cell limit.
@@ -109,10 +111,8 @@ Open:
   (2a7857c) against the aim of 20; the flow half sets the time. It was not
   run again locally on the commits of R21 and R22, which change no stage
   that CI runs.
-- Release 1.0 is not made: ECO 2 is not signed off, and
-  `make signoff` has not run whole from an empty build folder with the
-  current stages (R22 reused the stages up to route repair by their
-  content stamps).
+- Release 1.0 is not made: ECO 2 is not signed off, and R23, the whole
+  `make signoff` from an empty build folder, has not reached sign-off.
 
 ## RTL freeze
 
