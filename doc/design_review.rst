@@ -212,8 +212,10 @@ RV-14  minor    Engine 0's loop stage has 1.331 ns of      The route repair stag
                 check-eco).
 RV-15  serious  Repair in the route repair stage's second  Every net with a diode is routed again        R21: three repair rounds with      passed
                 round stopped on RSZ-0074: a diode that    globally before repair, which rewrites its    1,323 to 1,388 such nets, none
-                antenna repair put on a routed net lay     guides and keeps its wires (flow/guides.tcl); stopped
-                outside the net's guides (R20c).           the ECO stage does the same.
+                antenna repair put on a routed net lay     guides (flow/guides.tcl); the ECO stage does  stopped
+                outside the net's guides (R20c).           the same. The row said until R23 that the
+                                                           refresh keeps the nets' wires; it does not,
+                                                           which is the cause of RV-19.
 RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R22: ECO 1 signed off (175 cells   open
                 no check_supplies in the last session;     repair while any net is over the ratio and a  with diodes); ECO 2 routed with no
                 antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    antenna net at 237 cells, not
@@ -232,13 +234,21 @@ RV-18  minor    Antenna repair on routed wires runs five   The closing stage and
                 routing them: 1,071 diodes in R21's stage  d281bc5); the route repair stage still runs   not rerun
                 (GRT-0121).                                five (route_nets.tcl, unchanged so that R21's
                                                            stage is kept).
-RV-19  serious  Each detailed_route call on a routed       None yet. The passes repair them; a likely    R22 closing stage and ECO stage    open
-                database breaks the antenna rule on about  cause is that every call routes the nets with logs
-                ten nets that it was not asked to change:  a non-default rule (the clock trunk and
-                R22's closing round 2 changed no cell and  branches) whole (RV-12), which rips up their
-                went from 1 net to 11 after its first      neighbours; not yet separated.
-                route; ECO 1's router left 7 base nets
-                over the ratio.
+RV-19  serious  Each detailed_route call on a routed       Cause: the guide refresh of RV-15 marks every Probe of R23's closing stage with  open
+                database breaks the antenna rule on about  net with a diode for the incremental global   the wires kept: 19 nets without
+                ten nets that it was not asked to change:  router, whose -end_incremental destroys the   wires for the router against
+                R22's closing round 2 changed no cell and  detailed wires of each net it routes (probe   1,419, 3 nets over the ratio after
+                went from 1 net to 11 after its first      on R23's route repair database: 1,407 nets,   the first route against 11, 1
+                route; ECO 1's router left 7 base nets     none with a wire after it), so each session   after round 1 as before; R23 ECO
+                over the ratio.                            sends them all to the detailed router. Not    stages
+                                                           the clock nets: routing clk and
+                                                           clock_entry_clk whole on that database
+                                                           changed no other net and left the same 4 nets
+                                                           over the ratio. guides_kept.tcl holds the
+                                                           wires apart from their nets while the global
+                                                           router runs. The ECO stages use it; the route
+                                                           repair and closing stages keep guides.tcl
+                                                           until their next run.
 RV-20  serious  repair_antennas crashed (signal 11 in      The closing stage gives the removed diodes'   R22: closing stage ran two rounds  passed
                 setDiodeLoc) in the first closing run: it  names to the diodes with the highest numbers  of repair without a crash; probe:
                 numbers new diodes from the first free     (976b587); the ECO stage removes and renames  18 renamed, 61 inserted

@@ -6,7 +6,7 @@
 set stage_input 6_0_base.odb
 set ::clock_tree_built 1
 source flow/load.tcl
-source [file join [file dirname [file normalize [info script]]] guides.tcl]
+source [file join [file dirname [file normalize [info script]]] guides_kept.tcl]
 
 set block     [ord::get_db_block]
 set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -26,7 +26,7 @@ if {![grt::have_routes]} {
   error "the base database has no global route"
 }
 
-refresh_guides
+refresh_guides_kept
 
 # ----------------------------------------------------------------------------
 # Parasitics of the base

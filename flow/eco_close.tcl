@@ -21,7 +21,7 @@
 set stage_input [file tail $::env(CLOSE_IN)]
 set ::clock_tree_built 1
 source flow/load.tcl
-source [file join [file dirname [file normalize [info script]]] guides.tcl]
+source [file join [file dirname [file normalize [info script]]] guides_kept.tcl]
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -110,7 +110,7 @@ if {[llength $splits] == 0} {
   exit
 }
 
-refresh_guides
+refresh_guides_kept
 global_route -start_incremental
 
 set start [dict create]
