@@ -216,11 +216,11 @@ RV-15  serious  Repair in the route repair stage's second  Every net with a diod
                 outside the net's guides (R20c).           the same. The row said until R23 that the
                                                            refresh keeps the nets' wires; it does not,
                                                            which is the cause of RV-19.
-RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R22: ECO 1 signed off (175 cells   open
-                no check_supplies in the last session;     repair while any net is over the ratio and a  with diodes); ECO 2 routed with no
-                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    antenna net at 237 cells, not
-                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver   signed off (RV-22, RV-23)
-                frozen exception named cells that the      (75b9677); neighbours keep their wires,
+RV-16  serious  ECO stage faults found by probes on R20a:  Load script in the last session (3b4bfb0);    R23: ECO 1 SIGNOFF PASS (138       open
+                no check_supplies in the last session;     repair while any net is over the ratio and a  cells, no diode); ECO 2 routed
+                antenna repair judged only the ECO's own   corrected exception (80a350e); tap buffers    with no antenna net at 276 cells
+                nets (44 nets over in sign-off); ECO 1's   for new loads over 40 um from a base driver   with its diodes, not signed off
+                frozen exception named cells that the      (75b9677); neighbours keep their wires,       (RV-23)
                 patch no longer adds; ECO 2's loads on     passes of one iteration keep the best, nets
                 base nets took engine 1's loop stage to    with diodes split (d281bc5, f59bba6,
                 0.678 ns; in R21 ECO 2 stopped at 324      0a98c54).
@@ -234,21 +234,23 @@ RV-18  minor    Antenna repair on routed wires runs five   The closing stage and
                 routing them: 1,071 diodes in R21's stage  d281bc5); the route repair stage still runs   not rerun
                 (GRT-0121).                                five (route_nets.tcl, unchanged so that R21's
                                                            stage is kept).
-RV-19  serious  Each detailed_route call on a routed       Cause: the guide refresh of RV-15 marks every Probe of R23's closing stage with  open
-                database breaks the antenna rule on about  net with a diode for the incremental global   the wires kept: 19 nets without
-                ten nets that it was not asked to change:  router, whose -end_incremental destroys the   wires for the router against
-                R22's closing round 2 changed no cell and  detailed wires of each net it routes (probe   1,419, 3 nets over the ratio after
-                went from 1 net to 11 after its first      on R23's route repair database: 1,407 nets,   the first route against 11, 1
-                route; ECO 1's router left 7 base nets     none with a wire after it), so each session   after round 1 as before; R23 ECO
-                over the ratio.                            sends them all to the detailed router. Not    stages
-                                                           the clock nets: routing clk and
+RV-19  serious  Each detailed_route call on a routed       Cause: the guide refresh of RV-15 marks every Closing stage probe with the wires open
+                database breaks the antenna rule on about  net with a diode for the incremental global   kept: 19 nets for the router
+                ten nets that it was not asked to change:  router, whose -end_incremental destroys the   against 1,419, 3 nets over the
+                R22's closing round 2 changed no cell and  detailed wires of each net it routes (probe   ratio after the first route
+                went from 1 net to 11 after its first      on R23's route repair database: 1,407 nets,   against 11, but 1 left after round
+                route; ECO 1's router left 7 base nets     none with a wire after it), so each session   2; R23 ECO 1: 0 nets over after
+                over the ratio.                            sends them all to the detailed router. Not    its first route, no diode; base
+                                                           the clock nets: routing clk and               stages not run with it
                                                            clock_entry_clk whole on that database
                                                            changed no other net and left the same 4 nets
                                                            over the ratio. guides_kept.tcl holds the
                                                            wires apart from their nets while the global
-                                                           router runs. The ECO stages use it; the route
-                                                           repair and closing stages keep guides.tcl
-                                                           until their next run.
+                                                           router runs (ac3d6d2). The ECO stages use it;
+                                                           the route repair and closing stages keep
+                                                           guides.tcl until their next run, whose
+                                                           antenna passes must also go on while the nets
+                                                           differ.
 RV-20  serious  repair_antennas crashed (signal 11 in      The closing stage gives the removed diodes'   R22: closing stage ran two rounds  passed
                 setDiodeLoc) in the first closing run: it  names to the diodes with the highest numbers  of repair without a crash; probe:
                 numbers new diodes from the first free     (976b587); the ECO stage removes and renames  18 renamed, 61 inserted
@@ -259,36 +261,42 @@ RV-21  minor    In a session that rewrites the guides of   The closing stage and
                 check_antennas read 2 nets where the same  router session, which reads the database
                 database has 4 in a fresh session and in   fresh, decides the passes.
                 sign-off (probe on R21's database).
-RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patched RTL numbers          Probe of ECO 2 on R23's global     open
-                the patched RTL: 22 registers differ       registers without a name of their own afresh  route, equiv only: 23 differ, 1
-                (u_comb.rotate_sin), rotate_sin[0] is      (84 in ECO 2, among them the rotation table's unmatched, 40 undecided; base
-                unmatched, u_comb._21778_ is a register of output stage: the base's u_comb/_21778_ is    names alone: 12 undecided; with
-                the final netlist only, and 40 sorter      _21632_), and builds modules whose RTL did    the base's modules (33 of 37):
-                registers are undecided (R22 sign-off).    not change anew (ECO 2's u_sort), whose       pass
+RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patched RTL numbers          R23 sign-off of ECO 2: equiv       passed
+                the patched RTL: 22 registers differ       registers without a name of their own afresh  passes (6 of 6, 316 s); ECO 1:
+                (u_comb.rotate_sin), rotate_sin[0] is      (84 in ECO 2, among them the rotation table's equiv passes
+                unmatched, u_comb._21778_ is a register of output stage: the base's u_comb/_21778_ is
+                the final netlist only, and 40 sorter      _21632_), and builds modules whose RTL did
+                registers are undecided (R22 sign-off).    not change anew (ECO 2's u_sort), whose
                                                            square rows the proof leaves undecided. The
                                                            cone script now writes the netlist that
                                                            sign-off compares: the base's own modules
                                                            where the change does not reach, the new ones
                                                            elsewhere with the base's names for
                                                            renumbered registers, held to the new netlist
-                                                           by simulation of every cone end.
-RV-23  serious  ECO 2 breaks slew and capacitance at ss:   read_spef drops the placement estimate of     Probe of ECO 2 on R23's global     open
-                eco2_cell_39/Y at 116.3 fF against 80.58   every net that the base's extraction does not route: 296 nets estimated, repair
-                fF and 2.075 ns, and the new register      name, so repair read the ECO's new nets as    resized 10 cells and put in 8
-                u_comb/g_engine[1].loop_saturated at 186.9 pin capacitance alone (eco2_net_2: 0.113 pF   buffers, no new net over a limit
-                fF against 163 fF (R22 sign-off).          by estimate, 0.004 pF after read_spef). New   by estimate
-                                                           nets and changed base nets are now estimated
-                                                           again after read_spef, net by net.
+                                                           by simulation of every cone end (d2e5e5a).
+RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    R23 ECO 2 sign-off: SIGNOFF FAIL,  open
+                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical)
+                fF and 2.075 ns, and the new register      extraction does not name; new and changed
+                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and
+                fF against 163 fF (R22 sign-off). R23: 63  repair then acted (10 resized, 8 buffers).
+                pins over the slew limit (3.414 ns at      Second cause (R23): nets routed 5 to 13 times
+                eco2_cell_30/B), 8 over capacitance        their half-perimeter (net9800: 194 um of
+                (place6545/X 611.5 fF) and setup -1.109 ns pins, 2,481 um of wire), which the stage
+                on the STATUS read path.                   never reads, since it repairs before routing
+                                                           only. None yet: a repair on global-route
+                                                           parasitics after the incremental global route
+                                                           and an extraction and repair of the ECO's
+                                                           nets after detailed routing.
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
                 buf_16, and capacitance at a new o21ai_0
                 (27.08 fF against 26.56 fF) (R22, first
                 ECO 1 stage run).
-RV-25  minor    check-eco failed on ECO 2's revision with  Reserve cells whose sites no new or moved     Probe of ECO 2 on R23's global     open
-                engine 2 at 382 um2 of free rows (R22):    cell took go back in place under their base   route: 40 of 48 reserve cells put
-                the stage gives up every reserve cell      names after legalization. check-eco reads the back; engine 2 at 923.4 um2 free
-                within 10 um of a new cell and keeps none, free rows as the reserve's sites that no      against the base's 960.9
+RV-25  minor    check-eco failed on ECO 2's revision with  Reserve cells whose sites no new or moved     R23 ECO 2: 40 of 48 reserve cells  passed
+                engine 2 at 382 um2 of free rows (R22):    cell took go back in place under their base   put back; check-eco passes, engine
+                the stage gives up every reserve cell      names after legalization. check-eco reads the 2 at 923.4 um2 free
+                within 10 um of a new cell and keeps none, free rows as the reserve's sites that no
                 and the check counted the reserve's decap  logic cell or tap takes, and a bar of 961 um2
                 cells alone, not the free sites that they  was seen to fail on R23's detailed route.
                 hold.

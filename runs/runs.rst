@@ -40,5 +40,5 @@ R20   310cab6    detailed route   -0.170     -0.7       0.038     0          0  
 R20a  3055f7e    sign-off         -0.091     -0.4       0.055     0          2     669,576      r20_release_pass
 R21   1713a93    sign-off         0.083      0.0        0.051     0          0     669,576      r21_release_pass
 R22   976b587    sign-off         0.087      0.0        0.053     0          0     669,576      r22_closing_pass
-R23   676f311    route repair     0.084      -          0.052     0          0     669,576      r23_empty_build
+R23   676f311    sign-off         0.087      0.0        0.053     0          0     669,576      r23_empty_build
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
