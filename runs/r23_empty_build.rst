@@ -63,6 +63,13 @@ ended clean after each. Detailed routing ended at 23:35, 1 hour 55
 minutes after it started, with 3,480,029 um of wire, 665,471 vias and 10
 nets over the antenna ratio, R20's figures.
 
+The picture ``r23_global_route.png`` marks in red the 22 edges of the
+router's congestion report (21 over by one track, one by two), which it
+writes after its first ten extra rounds; a second set of rounds, with the
+non-default rule of ``clock_branch_34_clk`` dropped (GRT-0273), ended with
+no overflow on any layer, as in R19 and R20. The edges lie along the west
+mouth of gap 2 (x about 1,620 um), as in R19.
+
 The route repair stage ran from 23:35 to 02:32 at 14 threads, 40 minutes
 less than R21's, with R21's figures in every round, given in the following
 table (the stage's own extraction before each round's repair).
