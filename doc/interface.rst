@@ -59,15 +59,15 @@ section 6.2.
 The outcome of a strobe depends on the engine state as the following table
 gives.
 
-============================================ ==========================================
-Strobe arrives                               Outcome
-============================================ ==========================================
-capture armed, no burst in progress          starts the next burst
-during a burst (strobe to last SSS sample)   ignored, STATUS.STROBE_LOST set
-idle, search or SSS stage                    ignored, no flag
-after the 12th burst                         ignored, no flag
-in reset of the engine domain                ignored
-============================================ ==========================================
+====================================================================== ==========================================
+Strobe arrives                                                         Outcome
+====================================================================== ==========================================
+capture armed, no burst in progress                                    starts the next burst
+during a burst (strobe to the cycle of the last SSS sample, inclusive) ignored, STATUS.STROBE_LOST set
+idle, search or SSS stage                                              ignored, no flag
+after the 12th burst                                                   ignored, no flag
+in reset of the engine domain                                          ignored
+====================================================================== ==========================================
 
 3. AHB-Lite slave
 =================
@@ -96,9 +96,9 @@ takes a number of wait states that depends on the clock phases. No number is
 guaranteed, but it is at most 16 while the engine is out of reset.
 
 Read data is valid in the last cycle of the data phase. Write data is taken
-from ``hwdata`` in the first cycle of the data phase. Transfers may follow
-each other back to back, and the slave samples an address phase only when
-``hready`` is high.
+from ``hwdata`` during the data phase, which AHB-Lite holds stable through the
+wait states. Transfers may follow each other back to back, and the slave
+samples an address phase only when ``hready`` is high.
 
 3.2 Resets
 ----------
@@ -120,7 +120,8 @@ earlier transfer.
 -------------
 
 ``irq`` is high while any of STATUS bits 3 to 5 is set together with the same
-bit of IRQ_EN. It follows a change of a STATUS flag within 4 ``hclk`` cycles.
+bit of IRQ_EN. It follows a change of a STATUS flag or of IRQ_EN within 4
+``hclk`` cycles.
 
 4. Registers
 ============
@@ -144,7 +145,8 @@ Offset     Name          Access Fields
 0x010      CAPCFG        RW     [9:0] PSS_DELAY, [25:16] SSS_GAP
 0x014      RATE_STEP     RW     [7:0] RATE_STEP
 0x018      PSS_CYCLES    RO     [19:0] cycles from search start to CAND_READY
-0x040+4b   TIMESTAMP b   RO     [19:0] T_b, b = 0 to 11
+0x040+4b   TIMESTAMP b   RO     [19:0] T_b, b = 0 to 11 (a burst that the last capture did
+                                not reach keeps its earlier T_b)
 0x100+16t  TRAJ t DELAY  RW     [4:0] DELAY0, [15:8] DRIFT
 0x104+16t  TRAJ t FREQ   RW     [23:0] F0
 0x108+16t  TRAJ t RATE   RW     [15:0] R
@@ -156,7 +158,8 @@ Offset     Name          Access Fields
 
 W1 bits start a command when written with 1 and read 0. W1C bits are cleared
 by writing 1. A flag that is set and cleared in the same cycle stays set.
-Fields not listed read 0. Every register resets to 0 except ID.
+Fields not listed read 0. Every register resets to 0 except ID. N_ID1 and
+CAND c SSS are valid only while SSS_VALID is 1.
 
 4.2 Fields
 ----------
@@ -172,11 +175,16 @@ CTRL.AUTO      RW         start the search when a capture completes
 CTRL.ABORT     W1         stop any capture, search or SSS stage
 STATUS.BUSY    RO         bits 0 to 2: capture, search with sort, SSS stage
 CAND_READY     W1C        set when the peak sorter completes
-DONE           W1C        set when the SSS stage completes
+DONE           W1C        set when the SSS stage completes. The last
+                          candidate's SSS_VALID can be set a few cycles before
+                          DONE.
 ERROR          W1C        set when a command is rejected
 STROBE_LOST    W1C        set by a strobe during a burst
-BURSTS         RO         bursts completed by the current or last capture
-PSS_CYCLES     RO         clk cycles from search start to CAND_READY
+BURSTS         RO         bursts completed by the current or last capture. It
+                          can count the 12th burst up to one cycle before
+                          CAP_BUSY falls.
+PSS_CYCLES     RO         clk cycles, counted from search start and stopped at
+                          CAND_READY or ABORT
 ============== ========== =====================================================
 
 4.3 Requests that meet
@@ -199,10 +207,14 @@ trajectory write during a search               accepted, the search stays valid 
 capture write and lane read of one bank        never meet: captures are refused while busy
 four lane updates of one metric entry          applied in burst order, forwarded in the loop
 sorter, combiner and SSS reads of one bank     never meet: the stages run one after another
+candidate read from search start to the sort   previous candidates, SSS_VALID 0
 candidate register read during the sort        the sorter's current content, final at CAND_READY
+candidate read after an ABORT of a search      undefined until the next CAND_READY
 write to a read-only register                  OKAY, ignored
 access to an unlisted address                  OKAY, reads 0, writes ignored
 ============================================== ==================================================
+
+A CTRL write always writes AUTO, also when its command is rejected or ignored.
 
 A trajectory's registers are read when the parameters of a round that uses it
 are computed, at most one round ahead. Firmware must not write a trajectory

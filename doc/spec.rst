@@ -121,6 +121,9 @@ strobes are ignored, and every AHB-Lite access gets an ERROR response once the
 fabric side has seen the reset. After ``rst_n`` rises, accesses are refused
 for a bounded number of ``hclk`` cycles, given in section 9.4. Strobes are
 ignored until firmware arms a capture, which needs an accepted AHB-Lite write.
+``rst_n`` does not clear the buffer banks, so a ``SEARCH`` after it uses the
+samples stored before it, with the timestamps at 0. A capture that ``rst_n``
+cuts is incomplete.
 
 With ``hresetn`` low, the engine keeps running. An open register access is
 completed by the engine or abandoned, and its result is discarded. The
@@ -298,6 +301,8 @@ the PSS window. The burst ends with the last SSS sample stored.
 
 The timestamp T_b of burst b is the number of valid samples from sample
 index 0 of burst 0 to sample index 0 of burst b, modulo 2^20, so T_0 = 0.
+Every burst must start within 2^20 valid samples (546 ms at 1.92 Msps) of
+sample index 0 of burst 0.
 
 6.3 Pass parameters
 -------------------
@@ -384,7 +389,8 @@ root r drains a round in the order: lag i (outer), hypothesis h, lane k
 The sorter reads the three metric banks at addresses 0 to 511 together and
 forms the magnitude I^2 + Q^2 (32 bits unsigned) of each metric. It takes them
 in order of address, and within an address in order of root, and keeps the
-four largest. A metric enters the list only if it is strictly larger than an
+four largest. The list starts empty, and the first four metrics taken fill
+it. A metric enters the list only if it is strictly larger than an
 entry, so of equal magnitudes the one taken first stays ahead. Candidate 0 is
 the largest. Each candidate keeps its root, address, magnitude and complex
 sum in the sorter's own registers, because the SSS sums overwrite bank 0.
@@ -522,7 +528,8 @@ Counting ``hclk`` rising edges after ``rst_n`` rises, a transfer whose address
 phase ends at one of the first 2 edges gets ERROR, and one whose address
 phase ends at the 6th edge or later is served. Between the two, either
 response may come, depending on the phase of the clocks and on how the
-synchronizers resolve. The ERROR bound holds when ``rst_n`` has been low for
+synchronizers resolve. These bounds hold in functional mode at the clock
+periods of section 3.1. The ERROR bound holds when ``rst_n`` has been low for
 at least two ``hclk`` periods. After a shorter pulse the fabric side may not
 see the reset at all, and the transfer is then held in wait states and
 served. Firmware must retry an ERROR.
