@@ -45,7 +45,8 @@
       "+test=ahb",
       "+test=capture_rules",
       "+test=registers",
-      "+test=abort"
+      "+test=abort",
+      "+test=handover"
     ]
   },
   "spec": "doc/spec.rst",

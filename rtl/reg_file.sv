@@ -101,6 +101,7 @@ module reg_file #(
   // ==========================================================================
 
   logic auto_search;
+  logic auto_start;
   logic ctrl_write;
   logic engine_idle;
   logic command_abort;
@@ -112,11 +113,15 @@ module reg_file #(
 
   assign ctrl_write = register_write && (reg_addr == INDEX_CTRL);
 
+  // The units take the registered abort in the cycle of capture_done, so an
+  // ABORT written one cycle before the capture ends must cancel the
+  // automatic search as well as one written in that cycle.
+  assign auto_start = capture_done && auto_search && !abort;
+
   // A start already issued, or the automatic search about to be, counts as busy
   // until the unit raises its own busy flag.
   assign engine_idle = !capture_busy && !search_busy && !sss_busy
-                    && !capture_start && !search_start
-                    && !(capture_done && auto_search);
+                    && !capture_start && !search_start && !auto_start;
 
   // ABORT wins over a start in the same write, and CAPTURE with SEARCH is refused
   assign command_abort    = ctrl_write && reg_wdata[3];
@@ -137,7 +142,7 @@ module reg_file #(
         auto_search <= reg_wdata[2];
       end
       capture_start <= accept_capture;
-      search_start  <= accept_search || (capture_done && auto_search && !command_abort);
+      search_start  <= accept_search || (auto_start && !command_abort);
       abort         <= command_abort;
     end
   end
@@ -276,7 +281,7 @@ module reg_file #(
       INDEX_CTRL:       read_value[2] = auto_search;
       INDEX_STATUS:     read_value = {20'h00000, bursts, flag_strobe_lost, 1'b0,
                                       flag_error, flag_done, flag_cand_ready,
-                                      sss_busy, search_busy, capture_busy};
+                                      sss_busy, search_busy || search_start, capture_busy};
       INDEX_CAPCFG:     read_value = {6'h00, sss_gap, 6'h00, pss_delay};
       INDEX_RATE_STEP:  read_value[7:0] = rate_step;
       INDEX_PSS_CYCLES: read_value[19:0] = pss_cycles;

@@ -48,13 +48,19 @@ module ssb_search #(
   );
 
   // The engine side sees hresetn through a register on hclk, so that the
-  // port, which has the AHB-Lite input budget, has no path into clk. In test
-  // mode the bridge's engine side takes rst_n instead, which scan controls.
+  // port, which has the AHB-Lite input budget, has no path into clk. hresetn
+  // clears the register at once and is released on hclk, so the register
+  // never samples a falling hresetn and cannot pass on a runt. In test mode
+  // the bridge's engine side takes rst_n instead, which scan controls.
   logic hresetn_sampled;
   logic bridge_reset_n;
 
-  always_ff @(posedge hclk) begin
-    hresetn_sampled <= hresetn;
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      hresetn_sampled <= 1'b0;
+    end else begin
+      hresetn_sampled <= 1'b1;
+    end
   end
 
   assign bridge_reset_n = test_mode ? rst_n : hresetn_sampled;

@@ -1501,6 +1501,110 @@ module ssb_search_tb;
   endtask
 
   // ==========================================================================
+  // Run: handover
+  // ==========================================================================
+
+  // An AUTO capture of 12 bursts of 320 samples, and one STATUS read or
+  // ABORT started access_edge hclk edges after the capture's first hclk
+  // edge. The front end starts delay_cycles clk cycles after that edge, so
+  // that with the hclk edges the access reaches the engine in every clk
+  // cycle around the end of the capture.
+  localparam int HANDOVER_BURSTS   = 12;
+  localparam int HANDOVER_SAMPLES  = 320;
+  localparam int HANDOVER_DELAYS   = 3;
+  localparam int HANDOVER_SETTLE   = 100;
+
+  task automatic handover_trial(logic abort_access, int delay_cycles, int access_edge,
+                                output logic [31:0] seen);
+    reg_write(ADDR_CTRL, CTRL_AUTO | CTRL_CAPTURE);
+    @(posedge hclk);
+    fork
+      begin
+        clk_wait(delay_cycles);
+        repeat (HANDOVER_BURSTS)
+          fe_samples(1'b1, HANDOVER_SAMPLES);
+      end
+      begin
+        hclk_wait(access_edge);
+        if (abort_access)
+          reg_write(ADDR_CTRL, CTRL_AUTO | CTRL_ABORT);
+        else
+          reg_read(ADDR_STATUS, seen);
+      end
+    join
+    clk_wait(HANDOVER_SETTLE);
+    if (abort_access)
+      reg_read(ADDR_STATUS, seen);
+  endtask
+
+  task automatic run_handover();
+    int          last_edge;
+    int          first_edge;
+    string       what;
+    logic [31:0] seen;
+    int          capture_seen;
+    int          search_seen;
+    int          aborted_before;
+    int          aborted_after;
+
+    reset_all();
+    reg_write(ADDR_IRQ_EN, 32'h0);
+    reg_write(ADDR_CAPCFG, 32'h0);
+
+    // hclk edge of the last sample, from the first edge of the capture. The
+    // accesses reach the engine about four edges after they start.
+    last_edge  = int'($ceil((HANDOVER_BURSTS * (HANDOVER_SAMPLES + 1)) * clk_period_ns / HCLK_PERIOD_NS));
+    first_edge = last_edge - 7;
+    last_edge  = last_edge - 2;
+
+    // An ABORT at any cycle of the handover leaves the engine idle, with no
+    // search started
+    aborted_before = 0;
+    aborted_after  = 0;
+    for (int delay = 0; delay < HANDOVER_DELAYS; delay++) begin
+      for (int edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
+        what = $sformatf("ABORT at edge %0d, front end %0d cycles late", edge_index, delay);
+        handover_trial(1'b1, delay, edge_index, seen);
+        if ((seen & ~ST_BURSTS) != 32'h0) begin
+          fail($sformatf("%s: STATUS %08h %0d cycles later, expected idle", what, seen, HANDOVER_SETTLE));
+          reg_write(ADDR_CTRL, CTRL_AUTO | CTRL_ABORT);
+          reg_write(ADDR_STATUS, ST_FLAGS);
+        end else if ((seen & ST_BURSTS) == 32'h0000_0B00) begin
+          aborted_before++;
+        end else if ((seen & ST_BURSTS) == 32'h0000_0C00) begin
+          aborted_after++;
+        end else begin
+          fail($sformatf("%s: STATUS %08h, expected BURSTS 11 or 12", what, seen));
+        end
+      end
+    end
+    if (aborted_before == 0 || aborted_after == 0)
+      fail($sformatf("the aborts did not straddle the handover: %0d in the capture, %0d after it",
+                     aborted_before, aborted_after));
+
+    // STATUS shows a busy bit in every cycle across the handover
+    capture_seen = 0;
+    search_seen  = 0;
+    for (int delay = 0; delay < HANDOVER_DELAYS; delay++) begin
+      for (int edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
+        what = $sformatf("STATUS read at edge %0d, front end %0d cycles late", edge_index, delay);
+        handover_trial(1'b0, delay, edge_index, seen);
+        if ((seen & ST_BUSY) == 32'h0)
+          fail($sformatf("%s: STATUS %08h has no busy bit", what, seen));
+        if ((seen & ST_BUSY) == ST_CAP_BUSY)
+          capture_seen++;
+        if ((seen & ST_BUSY) == ST_SEARCH_BUSY)
+          search_seen++;
+        reg_write(ADDR_CTRL, CTRL_AUTO | CTRL_ABORT);
+        status_check(32'h0000_0C00, {"after ", what});
+      end
+    end
+    if (capture_seen == 0 || search_seen == 0)
+      fail($sformatf("the reads did not straddle the handover: %0d in the capture, %0d in the search",
+                     capture_seen, search_seen));
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
 
@@ -1747,6 +1851,7 @@ module ssb_search_tb;
       "capture_rules": run_capture_rules();
       "registers":     run_registers();
       "abort":         run_abort();
+      "handover":      run_handover();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
