@@ -19,8 +19,10 @@ set_false_path -hold -from [get_ports rst_n]
 # hresetn is an AHB-Lite input. The engine side of the bridge sees it only
 # through a register on hclk, which clears the bridge's reset synchronizer on
 # clk, or the bridge's engine registers directly when test_mode bypasses it.
-# The bound ends at clk registers only: the register's scan link and the
-# fabric side's own paths stay timed on hclk.
+# hresetn clears that register at once and releases it on hclk, so only the
+# release starts a timed path into clk, at the register's clock pin. The
+# bound ends at clk registers only: the register's scan link and the fabric
+# side's own paths stay timed on hclk.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_pins hresetn_sampled*/CLK] -to [get_clocks clk]
 set_false_path -hold -from [get_pins hresetn_sampled*/CLK] -to [get_clocks clk]
 
@@ -67,8 +69,10 @@ set_false_path -hold -from [get_pins u_bridge/bus_rdata*/CLK] -to [get_clocks hc
 
 # The SRAM views limit address and mask slew to 0.04 ns, the end of their
 # tables, which no cell meets. The flow reads run-time views that hold those
-# pins to 0.5 ns instead. The rest of the design keeps the standard-cell
-# library's 1.5 ns: a design-wide 0.5 ns put 14,800 slew repairs, 6,900
-# buffers and 164,000 um2 into the first timing-driven placement (run R08),
-# which overfilled the band and congested the strips beside the FFT store.
+# pins to 0.5 ns instead. The timer takes no pin in set_max_transition
+# (STA-0100), so check-sram-slew holds them to 0.5 ns after sign-off. The
+# rest of the design keeps the standard-cell library's 1.5 ns: a
+# design-wide 0.5 ns put 14,800 slew repairs, 6,900 buffers and 164,000 um2
+# into the first timing-driven placement (run R08), which overfilled the
+# band and congested the strips beside the FFT store.
 set_max_transition 1.5 [current_design]

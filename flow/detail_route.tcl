@@ -65,7 +65,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "$inserted delay cells on scan links"
 
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+# Without -allow_congestion a route left with overflow stops the stage here
+# (GRT-0232), before hours of detailed routing
+global_route -end_incremental -congestion_iterations 10
 global_connect
 check_supplies
 report_worst_slack -min -digits 3
@@ -74,9 +76,8 @@ report_worst_slack -min -digits 3
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router runs to its own end. It starts only from a global route without
-# overflow, and a run that stops converging is stopped by hand and its cause
-# found at global route.
+# The router runs to its own end. A run that stops converging is stopped by
+# hand and its cause found at global route.
 set route_arguments [list \
   -output_drc           $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -204,9 +204,8 @@ unsuppress_message STA 1651
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Pins over 90% of the design's slew limit, in this session only. The
-# SRAM address and mask pins, which the flow's run-time views hold to
-# 0.5 ns and sign-off to the constraints' 1.5 ns, are passed over.
+# Pins over 90% of the design's slew limit, in this session only, and the
+# SRAM address and mask pins over the run-time views' 0.5 ns
 set slew_limit [expr {0.9 * 1.5}]
 set_max_transition $slew_limit [current_design]
 
@@ -217,9 +216,6 @@ proc slew_drivers {} {
   set drivers [dict create]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
-      continue
-    }
-    if {$limit < 1.0} {
       continue
     }
     # The report prints a name without escapes: a macro's bus bit matches

@@ -76,7 +76,7 @@ sdc  = ["constraints/shift.sdc", "constraints/common.sdc"]
 
 [[timing.macro_pin]]
 name   = ["u_*/u_sram/addr0", "u_*/u_sram/addr1", "u_*/u_sram/wmask0"]
-reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow's run-time views hold them to 0.5 ns, and sign-off to the SDC's 1.5 ns"
+reason = "the SRAM views limit these pins to 0.04 ns, the end of their tables, which no cell meets; the flow's run-time views and check-sram-slew hold them to 0.5 ns, since the timer takes no pin in set_max_transition, and sign-off holds them to the SDC's 1.5 ns"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -116,7 +116,7 @@ reason = "rst_n is asynchronous to both clocks and is released into the clk doma
 scheme = "reset"
 from   = ["hresetn_sampled"]
 modes  = ["func"]
-reason = "hresetn, sampled on hclk, clears the engine side of the bridge through u_hrst_sync on clk"
+reason = "hresetn, registered on hclk with an asynchronous clear, clears the engine side of the bridge through u_hrst_sync on clk"
 
 # Register bridge, hclk to clk
 [[crossing]]
