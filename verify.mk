@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/ssb_search.toml
 
-.PHONY: ci ci-verify ci-layout function model-test lags5
+.PHONY: ci ci-verify ci-layout function model-test lags5 hresetn-xprop
 
 # Cores of the sign-off checks on the RTL, beside the flow's NUM_CORES
 FUNCTION_JOBS ?= 6
@@ -20,6 +20,22 @@ model-test:
 lags5:
 	scripts/sim_lags.sh 5 lags5
 
+# hresetn asserted between hclk edges, in a four-state simulation of the
+# synthesized netlist with the kit's cell models
+HRESETN_XPROP_NETLIST ?= $(RESULTS)/1_synth.v
+HRESETN_XPROP_DIR     := build/checks/hresetn_xprop
+KIT_VERILOG           := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+hresetn-xprop: $(HRESETN_XPROP_NETLIST)
+	mkdir -p $(HRESETN_XPROP_DIR)
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s hresetn_xprop_tb -o $(HRESETN_XPROP_DIR)/bench.vvp \
+	  $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(HRESETN_XPROP_NETLIST) tb/models/*.v \
+	  tb/hresetn_xprop_tb.sv > $(HRESETN_XPROP_DIR)/compile.log 2>&1 || \
+	  { echo "FAIL hresetn-xprop the bench does not compile, see $(HRESETN_XPROP_DIR)/compile.log"; exit 1; }
+	vvp -n $(HRESETN_XPROP_DIR)/bench.vvp > $(HRESETN_XPROP_DIR)/run.log 2>&1 || true
+	cat $(HRESETN_XPROP_DIR)/run.log
+	grep -q '^PASS hresetn-xprop ' $(HRESETN_XPROP_DIR)/run.log
+
 # Everything that a landing must pass. The checks on the RTL run beside the
 # flow, each side in its own order, with NUM_CORES and FUNCTION_JOBS
 # together under the machine's 15 cores.
@@ -30,4 +46,4 @@ ci-verify: $(ADDITIONAL_LEFS)
 	$(MAKE) --no-print-directory -j 1 model-test function lags5
 
 ci-layout: $(ADDITIONAL_LEFS)
-	$(MAKE) --no-print-directory -j 1 ci-flow early check-floorplan
+	$(MAKE) --no-print-directory -j 1 ci-flow early check-floorplan hresetn-xprop
