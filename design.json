@@ -45,8 +45,7 @@
       "+test=ahb",
       "+test=capture_rules",
       "+test=registers",
-      "+test=abort",
-      "+test=handover"
+      "+test=abort"
     ]
   },
   "spec": "doc/spec.rst",

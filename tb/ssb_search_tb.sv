@@ -1498,10 +1498,12 @@ module ssb_search_tb;
     fe_samples(1'b1, 60);
     fe_samples(1'b1, 60);
     status_check(32'h0, "after strobes while idle", ST_BUSY | ST_FLAGS);
+
+    handover_sweep();
   endtask
 
   // ==========================================================================
-  // Run: handover
+  // Handover from an AUTO capture to its search
   // ==========================================================================
 
   // An AUTO capture of 12 bursts of 320 samples, and one STATUS read or
@@ -1537,7 +1539,7 @@ module ssb_search_tb;
       reg_read(ADDR_STATUS, seen);
   endtask
 
-  task automatic run_handover();
+  task automatic handover_sweep();
     int          last_edge;
     int          first_edge;
     string       what;
@@ -1851,7 +1853,6 @@ module ssb_search_tb;
       "capture_rules": run_capture_rules();
       "registers":     run_registers();
       "abort":         run_abort();
-      "handover":      run_handover();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
