@@ -17,10 +17,10 @@ are given in the specification and the interface specification.
 
 The block is delivered as a revision: the base, or one of the two ECO
 revisions of section 8. ``make handoff`` builds the views of a revision from
-its routed database (section 6). The base is signed off (run R22, commit
-976b587); the ECO revisions are not yet. Every figure below names the run
-and commit that it comes from, and a figure that no record gives is left to
-the views.
+its routed database (section 6). Which revisions are signed off, and by
+which run, is stated in the README. Every figure below names the run and
+commit that it comes from, and a figure that no record gives is left to the
+views.
 
 2. Pins and edges
 =================
@@ -130,9 +130,9 @@ rst_n     clk    asserted asynchronously, released     Capture, search and SSS s
                  ``clk`` edge after ``rst_n`` rises    engine get an ERROR response once the slave has
                  (the third if the first stage         seen the reset, and for a bounded time after it
                  resolves late)                        ends (interface specification, section 3.2).
-hresetn   hclk   asserted and released on ``hclk``,    The engine keeps running. An open register access
-                 low for at least one ``hclk`` edge    is done once or not at all and its result is
-                                                       discarded. The slave holds ``hreadyout`` high,
+hresetn   hclk   asserted at any time, released on     The engine keeps running. An open register access
+                 ``hclk`` as AHB-Lite requires, low    is done once or not at all and its result is
+                 for at least one ``hclk`` edge        discarded. The slave holds ``hreadyout`` high,
                                                        ``hresp`` and ``irq`` low, and clears IRQ_EN. The
                                                        first transfer after the release is served, with
                                                        wait states until the engine side has seen it.
@@ -330,9 +330,11 @@ Chains     Clock    Length            Placement
 ``scan_out[k]`` is the last flop's Q. The tester shifts with ``scan_en`` and
 ``test_mode`` high and both clocks at 25 MHz, and holds ``rst_n`` high during
 the shift. ``test_mode`` enables every clock gate and bypasses both reset
-synchronizers. With ``test_mode`` high and ``scan_en`` low the block works as
-in function, which gives the capture cycle. In functional mode both pins must
-be held low.
+synchronizers. The capture cycle is taken with ``scan_en`` low. With
+``test_mode`` high every clock gate is open, so the candidates and the SSS
+results differ from functional mode (in the eco2 revision STATUS.SATURATED
+too). The states, the other flags, the timestamps and the registers work as
+in functional mode. In functional mode both pins must be held low.
 
 8. ECO revisions
 ================
@@ -357,5 +359,4 @@ eco2       sticky STATUS.SATURATED flag, set when a metric  for the next steppin
 Each ECO starts from the base, so either can ship alone. No routed revision
 holds both. An ECO revision is signed off with its own configuration, and
 ``make handoff HANDOFF_REVISION=eco1`` (or ``eco2``) builds its views from
-``build/eco/eco1/flow`` and its sign-off run. Neither ECO has yet been
-through the physical ECO stage, so their views do not exist yet.
+``build/eco/eco1/flow`` and its sign-off run.

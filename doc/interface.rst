@@ -42,10 +42,11 @@ scan_out        out   16     both    scan chain outputs
 
 Chains 0 to 14 of ``scan_in`` and ``scan_out`` shift on ``clk`` and chain 15
 on ``hclk``. In functional mode ``scan_out`` carries no information. With
-``test_mode`` high and ``scan_en`` low the engine and the registers work as
-in functional mode, except that ``rst_n`` and ``hresetn`` act without their
-synchronizers and the engine side of the register bridge is reset by
-``rst_n``.
+``test_mode`` high every clock gate is open, so the candidates and the SSS
+results differ from functional mode. The states, the flags, the timestamps
+and the registers work as in functional mode, except that ``rst_n`` and
+``hresetn`` act without their synchronizers and the engine side of the
+register bridge is reset by ``rst_n``.
 
 2. Front end
 ============
@@ -201,9 +202,8 @@ CAPTURE or SEARCH while not idle               rejected, ERROR set, nothing star
 CAPTURE and SEARCH in one write                rejected, ERROR set, nothing starts
 ABORT with CAPTURE or SEARCH in one write      the abort is done, the commands are ignored
 ABORT while idle                               no effect
-trajectory write during a search               accepted, the search stays valid only if
-                                               no round read the trajectory after the write
-                                               and before the search used its values
+trajectory, CAPCFG or RATE_STEP write while    accepted, the results of the capture, search
+not idle                                       or SSS stage that is running are undefined
 capture write and lane read of one bank        never meet: captures are refused while busy
 four lane updates of one metric entry          applied in burst order, forwarded in the loop
 sorter, combiner and SSS reads of one bank     never meet: the stages run one after another
@@ -217,5 +217,6 @@ access to an unlisted address                  OKAY, reads 0, writes ignored
 A CTRL write always writes AUTO, also when its command is rejected or ignored.
 
 A trajectory's registers are read when the parameters of a round that uses it
-are computed, at most one round ahead. Firmware must not write a trajectory
-during a search.
+are computed, at most one round ahead. Firmware must not write a trajectory,
+CAPCFG or RATE_STEP while the engine is not idle, because the search and the
+SSS stage read them as they run and a capture takes CAPCFG when it starts.
