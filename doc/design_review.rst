@@ -141,9 +141,11 @@ RV-01  serious  2,773 router markers at the FFT store's    FFT store moved to th
                 north-west corner and the west mouth of    widened from 129 to 163 um, sparser met4      router marker; routing, drc and
                 gap 2, and 13 edges of global-route        straps (RV-04).                               lvs pass
                 overflow (R13).
-RV-02  serious  The detailed route was capped at eight     The cap is gone. Detailed routing starts only R20: clean after 22 rounds from a  passed
-                rounds, so it ended with what was left.    from a global route without overflow.         clean checkout, and after each of
-                                                                                                         three antenna calls
+RV-02  serious  The detailed route was capped at eight     The cap is gone. The incremental global route R20: clean after 22 rounds from a  open
+                rounds, so it ended with what was left.    before the detailed router runs without       clean checkout, and after each of
+                                                           -allow_congestion, so overflow stops the      three antenna calls; the overflow
+                                                           stage (GRT-0232) before detailed routing.     stop is not yet seen on a
+                                                                                                         congested route
 RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R22 sign-off: no antenna net; R21: passed
                 1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after);     4 nets
                                                            diode-only passes after each route of the
@@ -300,4 +302,20 @@ RV-25  minor    check-eco failed on ECO 2's revision with  Reserve cells whose s
                 and the check counted the reserve's decap  logic cell or tap takes, and a bar of 961 um2
                 cells alone, not the free sites that they  was seen to fail on R23's detailed route.
                 hold.
+RV-26  serious  An ABORT written one cycle before an AUTO  The automatic search start is masked by the   bench run capture_rules (handover  passed
+                capture ends is answered OKAY, and the     registered abort as well as by an ABORT       sweep of 18 ABORTs): fails on
+                search starts anyway (STATUS 0x00000C02,   written in the cycle of capture_done.         f52cfc1, passes on 39d4db1
+                then CAND_READY).
+RV-27  minor    STATUS reads idle with BURSTS 12 for one   STATUS bit 1 reads search_busy or the         bench run capture_rules (handover  passed
+                cycle between an AUTO capture and its      registered search start.                      sweep of 18 STATUS reads): fails
+                search.                                                                                  on f52cfc1, passes on 39d4db1
+RV-28  serious  hresetn falling inside the setup window of hresetn clears the register asynchronously,   make hresetn-xprop (four-state,    passed
+                its hclk register can leave a runt on the  and it is released on hclk as AHB-Lite        synthesized netlist): fails on
+                engine side's reset and replay the last    releases HRESETn.                             f52cfc1 with reg_strobe unknown,
+                register access.                                                                         passes on 39d4db1
+RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage sizes the drivers of SRAM   check-sram-slew on run R24         open
+                ns against the 0.5 ns that the waiver      pins over the run-time views' 0.5 ns.
+                promises; the closing stage skipped pins   check-sram-slew holds 0.5 ns at three
+                with a limit under 1 ns and sign-off holds corners, since the timer takes no pin in
+                1.5 ns.                                    set_max_transition.
 ====== ======== ========================================== ============================================= ================================== ==========
