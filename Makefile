@@ -264,7 +264,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_LIST  := build/signoff/verdicts.txt
 
 # The own checks that an ECO revision passes on its own database
-ECO_OWN_CHECKS := scan xprop clock eco
+ECO_OWN_CHECKS := scan xprop clock eco sram-slew
 
 .PHONY: signoff-base $(ECO_STAGES:%=signoff-%)
 

@@ -10,8 +10,9 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_ORPYTHON := openroad -python -no_init -no_splash -threads $(CHECK_THREADS) -exit
 KIT_LIBERTY    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: own-checks check-scan check-xprop check-cells check-outline check-utilization \
-        check-scan-broken check-xprop-broken check-cells-broken check-outline-broken check-utilization-broken
+.PHONY: own-checks check-scan check-xprop check-cells check-outline check-utilization check-sram-slew \
+        check-scan-broken check-xprop-broken check-cells-broken check-outline-broken check-utilization-broken \
+        check-sram-slew-broken
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -62,19 +63,39 @@ check_outline = OUTLINE_ODB=$(1) OUTLINE_ASPECT=$(OUTLINE_ASPECT) OUTLINE_TOLERA
 check_utilization = $(CHECK_ORPYTHON) scripts/check_utilization.py --database $(UTILIZATION_ODB) \
 	--netlist $(SYNTH_NETLIST) --target $(1) --tolerance $(UTILIZATION_TOLERANCE)
 
-OWN_CHECKS := scan xprop cells outline utilization
+# SRAM address and mask slew at the three corners. The final database is
+# judged with sign-off's extraction at each corner, and a missing one fails
+# the check; a database named by CHECK_ODB is estimated from its placement.
+SRAM_SLEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ifeq ($(filter command line environment,$(origin CHECK_ODB)),)
+SRAM_SLEW_ODB := $(FINAL_ODB)
+else
+SRAM_SLEW_ODB := $(CHECK_ODB)
+endif
+
+check_sram_slew = status=0; \
+	for corner in $(SRAM_SLEW_CORNERS); do \
+	  CHECK_ODB=$(SRAM_SLEW_ODB) CHECK_CORNER=$$corner \
+	  CHECK_SPEF=$(if $(filter $(abspath $(SRAM_SLEW_ODB)),$(abspath $(FINAL_ODB))),$(SIGNOFF_SPEF_DIR)/$$corner.spef) \
+	  $(1) $(CHECK_OPENROAD) scripts/check_sram_slew.tcl || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS check-sram-slew every pin within the limit at $(words $(SRAM_SLEW_CORNERS)) corners"; \
+	else echo "FAIL check-sram-slew pins over the limit or a corner not judged, see the lines above"; exit 1; fi
+
+OWN_CHECKS := scan xprop cells outline utilization sram-slew
 
 command_scan        = $(call check_scan,$(SCAN_NETLIST),$(CHECK_DIR)/scan)
 command_xprop       = $(call check_xprop,)
 command_cells       = $(call check_cells,$(CELLS_CEILING))
 command_outline     = $(call check_outline,$(OUTLINE_ODB))
 command_utilization = $(call check_utilization,$(UTILIZATION_TARGET))
+command_sram-slew   = $(call check_sram_slew,)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-check-scan check-xprop check-cells check-outline check-utilization:
+check-scan check-xprop check-cells check-outline check-utilization check-sram-slew:
 	@mkdir -p $(CHECK_DIR)
 	$(command_$(@:check-%=%))
 
@@ -141,3 +162,8 @@ check-outline-broken:
 check-utilization-broken:
 	@mkdir -p $(BROKEN_DIR)
 	@$(call expect_failure,$(BROKEN_DIR)/utilization.log,utilization,target $(BROKEN_UTILIZATION_TARGET) ,$(call check_utilization,$(BROKEN_UTILIZATION_TARGET)))
+
+# A limit of 0.05 ns, which no pin meets
+check-sram-slew-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@$(call expect_failure,$(BROKEN_DIR)/sram-slew.log,sram-slew,pins over the limit,$(call check_sram_slew,SRAM_SLEW_LIMIT=0.05))

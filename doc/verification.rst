@@ -124,8 +124,9 @@ rest on 20,000 random cycles instead of a proof.
 4. Own checks
 =============
 
-Sign-off does not trace scan chains, simulate in four states or measure the
-clock tree against the plan, so the project checks these itself. Each check
+Sign-off does not trace scan chains, simulate in four states, measure the
+clock tree against the plan or hold a slew limit on a macro pin, so the
+project checks these itself. Each check
 is a make target that prints one PASS or FAIL line, and each has a
 ``-broken`` target that damages a copy of its input and passes only if the
 check then fails with the expected reason. ``make own-checks`` runs them all
@@ -157,6 +158,9 @@ check-eco           1.5 ns of setup slack into each combiner         slack deman
                     takes), the saturation nets, write enables,
                     accumulate selects and the STATUS clear decode
                     and free bit 6
+check-sram-slew     Slew at every SRAM address and mask pin at most  limit lowered to 0.05 ns
+                    0.5 ns at the slow, typical and fast corners,
+                    with sign-off's extraction of each corner
 =================== ================================================ ========================================
 
 The results so far are listed in the following table. Run R13 is the first
