@@ -35,7 +35,7 @@ bench-abort-broken:
 
 # Each proof prints one PASS or FAIL line, and the verdicts are listed
 # together at the end. A proof that runs out of time fails.
-PROVED_MUTANTS := 6 13 23 91 92 94
+PROVED_MUTANTS := 5 6 13 23 91 92 94
 
 mutant-proofs:
 	@mkdir -p $(MUTANT_DIR)/proofs

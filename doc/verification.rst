@@ -201,43 +201,53 @@ fail on its damaged input.
 5. Surviving mutants
 ====================
 
-Six mutants survive in the run of section 3, the same six as in the whole
-sign-off run of R13 (commit 2f5a9a0), because the draw follows the RTL's
-text. Earlier survivors were answered by better tests: a trajectory rate bit
-loading on another trajectory's write (the registers run now reads every
-trajectory field back after each later write) and the bridge's test-mode
-reset input stuck at 0 (the ahb run now accesses the registers with
-``test_mode`` high). None of the six changes what the ports show while the
-rules of the interface document (section 4.3) hold, so no bench run can catch
-them. Five are proved equivalent instead, and mutant 23 only under the rule
-that firmware does not write a trajectory during a search. None was answered
-by a change of the design. The outcomes are given in the following table.
+``signoff run signoff/ssb_search.toml --only mutants`` on the RTL of commit
+620e23d passed in 829 s, with 26 of 30 mutants caught over all modules and 17
+of 20 in control logic. Seven mutants survive. Six are those of the run of
+section 3 and of the whole sign-off run of R13 (commit 2f5a9a0), because the
+draw follows the RTL's text. Mutant 5 is new since the run of section 3 and
+accounts for the one mutant fewer caught over all modules. Earlier survivors
+were answered by better tests: a trajectory rate bit loading on another
+trajectory's write (the registers run now reads every trajectory field back
+after each later write) and the bridge's test-mode reset input stuck at 0 (the
+ahb run now accesses the registers with ``test_mode`` high). None of the seven
+changes what the ports show while the rules of the interface document (section
+4.3) hold, so no bench run can catch them, and all seven are proved equivalent
+instead. Mutant 23 is proved under the rule that firmware must not write a
+trajectory, CAPCFG or RATE_STEP while the engine is not idle, which the
+interface document states. Its harness holds the trajectories only while a
+search or SSS stage runs and leaves CAPCFG free, which is weaker than the
+rule, so the proof covers every sequence that keeps it. None was answered by a
+change of the design. The outcomes are given in the following table.
 
 ======== ============================================== ==================================================
 Mutant   Change                                         Outcome
 ======== ============================================== ==================================================
+5        capture writer's buffer write address          proved equivalent (harness capture_buffer, depth 4,
+         (buf_waddr) left without a reset               under 1 s). A bank takes the address only with its
+                                                        write enable set, and both are loaded in the
+                                                        same cycle
 6        buffer bank 1 chip select stuck active, so     proved equivalent (harness buffer_lane, depth 3,
-         the bank is read in every idle cycle           1,684 s), with capture writes and lane reads
+         the bank is read in every idle cycle           1,436 s), with capture writes and lane reads
                                                         apart as the interface requires
 13       FFT store read data register loading every     proved equivalent (harness sss_store, depth 3,
-         cycle                                          32 s)
-23       sequencer loads par_rate at calculation step   not equivalent: a trajectory write between steps
-         1 instead of step 0                            0 and 1 changes the pass rate (counterexample at
-                                                        step 4). Proved equivalent (depth 4, 84 s) with
+         cycle                                          30 s)
+23       sequencer loads par_rate at calculation step   proved equivalent under the interface's rule
+         1 instead of step 0                            (harness sequencer_taken, depth 4, 72 s), with
                                                         the trajectories held while a search or SSS stage
-                                                        runs, as firmware must. Left open, because the
-                                                        interface does not define the result of such a
-                                                        write
+                                                        runs. A trajectory write between steps 0 and 1,
+                                                        which the rule forbids, changes the pass rate
+                                                        (counterexample at step 4)
 91       sequencer step counter bit 2 cleared on search proved equivalent (harness sequencer_taken,
-         start                                          depth 4, 25 s)
+         start                                          depth 4, 23 s)
 92       par_addr loaded at step 3 outside the          proved equivalent (harness sequencer_taken,
-         calculation state                              depth 4, 41 s)
+         calculation state                              depth 4, 31 s)
 94       lane 0 accumulators also cleared at an SSS     proved equivalent (harness lane_observed, depth 4,
-         pass start                                     527 s)
+         pass start                                     380 s)
 ======== ============================================== ==================================================
 
 ``make mutant-proofs`` runs ``scripts/mutant_proofs/prove.sh`` for each of
-the six. The script writes the mutation as a sed edit of a copy of the RTL,
+the seven. The script writes the mutation as a sed edit of a copy of the RTL,
 which must change exactly the expected lines, places the original and the
 mutant each in the same harness, and has SBY (smtbmc with Yices) prove by
 k-induction, from a start of zeros, that the two harnesses give equal outputs
@@ -256,24 +266,33 @@ lane_observed       search_lane                      accumulators from a PSS cle
 buffer_lane         mem_buffer and search_lane       read data, samples, products, mixes and taps
                                                      while valid
 sss_store           sss_unit and mem_fft             read data when the SSS unit takes it
+capture_buffer      capture_writer and four          write address while a bank write is enabled
+                    mem_buffer banks
 =================== ================================ ============================================
 
-Each harness also proves a few invariants of its unit, such as the step
-counter staying within its 22 steps or a pass's reads being back to back,
-which keep the induction to reachable states. The proofs rest on three
-abstractions, which hold in both copies alike. Clock gates are modelled as
-enables, which is their function with ``test_mode`` low. A macro's read data
-is an input that both copies share, which is exact because both copies write
-the same words and read the same address whenever the original reads. The
-SSS unit's partial products are shared in the same way, because both copies
-multiply operand and weight registers that the proof holds equal, and the
-solver did not finish in 30 minutes with the two multipliers in place.
+The harnesses of the sequencer, the buffer with its lane and the SSS unit
+also prove a few invariants of their unit, such as the step counter staying
+within its 22 steps or a pass's reads being back to back, which keep the
+induction to reachable states. The proofs rest on three abstractions, which
+hold in both copies alike. Clock gates are modelled as enables, which is
+their function with ``test_mode`` low. A macro's read data is an input that
+both copies share, which is exact because both copies write the same words
+and read the same address whenever the original reads. The SSS unit's
+partial products are shared in the same way, because both copies multiply
+operand and weight registers that the proof holds equal, and the solver did
+not finish in 30 minutes with the two multipliers in place. In capture_buffer
+the lane reads are free inputs that may meet a capture write, so the proof of
+mutant 5 needs no rule of the interface.
 
-All six proofs passed in one run of ``make mutant-proofs``, with the times
-given in the table. ``make mutant-proofs-broken`` proves mutant 23 without
-the rule on the trajectories and passes only if SBY finds the counterexample,
-so the proof was seen to fail on an input that differs. The SBY log of each
-proof is kept in ``scripts/mutant_proofs/results/``. A mutant with an
-observable change (read data register never loading) was also tried by hand
-in the buffer and FFT store harnesses: SBY found a counterexample in the first
-and could not prove the second.
+All seven proofs passed in one run of ``make mutant-proofs`` on the RTL of
+commit 620e23d, with the times given in the table. ``make mutant-proofs-broken``
+proves mutant 23 without the rule on the trajectories and passes only if SBY
+finds the counterexample. It passed, with the counterexample at step 4, so
+the proof was seen to fail on an input that differs. The SBY log of each
+proof is kept in ``scripts/mutant_proofs/results/``. Mutants with an
+observable change were also tried by hand. With the read data register never
+loading, SBY found a counterexample in the buffer harness and could not
+prove the FFT store harness. In capture_buffer, keeping buf_waddr in the
+comparison (depth 10) gave a counterexample at step 5, where a reset after
+a bank write leaves the two addresses apart, and a write enable that
+resets to bank 0 failed in the base case.

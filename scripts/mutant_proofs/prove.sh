@@ -15,7 +15,7 @@
 
 set -euo pipefail
 
-usage="usage: prove.sh MUTANT FOLDER (MUTANT: 6, 13, 23, 23-free, 91, 92, 94)"
+usage="usage: prove.sh MUTANT FOLDER (MUTANT: 5, 6, 13, 23, 23-free, 91, 92, 94)"
 mutant=${1:?$usage}
 folder=${2:?$usage}
 proofs=scripts/mutant_proofs
@@ -47,6 +47,15 @@ cut=""
 shared=""
 common_file=""
 case "$mutant" in
+  5)
+    harness=capture_buffer
+    rtl="rtl/mem_buffer.sv"
+    mutant_file=rtl/capture_writer.sv
+    mutant_edit="s/^      buf_waddr <= 9'd0;\$//"
+    mutant_lines=1
+    cut="u_buf0.macro_dout0 u_buf1.macro_dout0 u_buf2.macro_dout0 u_buf3.macro_dout0"
+    hidden="u_capture.buf_waddr buf_waddr"
+    ;;
   6)
     harness=buffer_lane
     rtl="rtl/ssb_tables_pkg.sv rtl/clock_gate.sv"
