@@ -174,10 +174,10 @@ RV-08  serious  Scan enable slews of 3.5 ns, 69 nets over  Scan enable and test 
                                                            20% under their limits; the closing stage
                                                            sizes up drivers of pins over 90% of the slew
                                                            limit that repair passes over (d281bc5).
-RV-09  minor    Six mutant survivors judged by reading     SBY proofs of equivalence (make               five proved equivalent; mutant 23  open
-                only, and IM-02 without a failing test.    mutant-proofs) and a lane-abort bench run     only with trajectories held during
-                                                           (make bench-abort-broken, IM-02).             a search, which the interface
-                                                                                                         leaves undefined; abort run fails
+RV-09  minor    Six mutant survivors judged by reading     SBY proofs of equivalence (make               all seven survivors of 39d4db1     passed
+                only, and IM-02 without a failing test.    mutant-proofs) and a lane-abort bench run     proved equivalent, mutant 23 under
+                                                           (make bench-abort-broken, IM-02).             the interface's rule on writes
+                                                                                                         while not idle; abort run fails
                                                                                                          without the lane abort
 RV-10  minor    CI took 55 minutes on the CI machine.      The checks on the RTL run beside the flow.    .ci/run on a clean clone of        open
                                                                                                          2a7857c: 28 minutes here, the

@@ -43,7 +43,10 @@ ahb              ERROR responses, IDLE and BUSY, wait states, back-to-back
                  transfers, hready low, unlisted addresses, IRQ_EN, register
                  accesses with test_mode high
 capture_rules    strobe in a window, 13th strobe, valid gaps, CAPTURE during
-                 the search and the SSS stage (SR-03), ABORT
+                 the search and the SSS stage (SR-03), ABORT, and a sweep of
+                 18 ABORTs and 18 STATUS reads across the end of AUTO
+                 captures, which must leave the engine idle and never read
+                 STATUS without a busy bit (RV-26, RV-27)
 registers        reset values, every RW field, W1 and W1C bits, read-only
                  registers, a trajectory write during a search
 abort            ABORT at six delays from 8 to 20 cycles after the CAND_READY
@@ -65,12 +68,22 @@ that copy. It did both: on the copy, ABORT 13 cycles after the interrupt gave
 candidate 0 at root 2, address 39 (CAND 0 INFO 00002027) instead of root 0,
 address 7.
 
+A simulation cannot make a register metastable, so hresetn asserted between
+``hclk`` edges (RV-28) is tested apart from the bench, in a four-state run of
+the synthesized netlist with the kit's cell models (``make hresetn-xprop``,
+in CI). The bench asserts hresetn at 0.05 to 10 ns before an edge with a
+capture running, makes the hresetn register's output unknown for a cycle
+whenever it changes on an edge less than 0.5 ns after hresetn changed, and
+fails if ``reg_strobe`` is ever unknown or a register reads other than
+written. It fails on the netlist of f52cfc1 (three metastable edges,
+STATUS read as 000000X1) and passes on that of 39d4db1.
+
 3. Results
 ==========
 
-The figures below come from ``signoff run --only
-lock,design,bench,coverage,mutants`` with the abort run added to the bench's
-run list. All five checks passed.
+The figures below come from ``make function`` (``signoff run --only
+lock,design,bench,coverage,mutants``) on commit 39d4db1. All five checks
+passed.
 
 ==================================== ============ ==============
 Figure                               Bar          Result
@@ -78,10 +91,10 @@ Figure                               Bar          Result
 Bench runs passing                   all          11 of 11
 RTL lines covered                    90 %         99.4 %
 RTL branches covered                 90 %         99.3 %
-Mutants caught, all modules          26 of 30     27 of 30
+Mutants caught, all modules          26 of 30     26 of 30
 Mutants caught, control logic        14 of 20     17 of 20
 FIGURE pss_cycles (workload)         16,000       14,237
-Simulation time, all runs            40 s         10.2 s
+Simulation time, all runs            40 s         11.2 s
 ==================================== ============ ==============
 
 The abort run takes 2.8 s of that time and 3 ms of simulated time, below the

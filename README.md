@@ -11,15 +11,20 @@ in `doc/verification.rst`.
 
 ![routed layout of run R23, SRAMs in blue, blockages and fill in orange](runs/r23_routed.png)
 
-The base and ECO 1 are signed off in run R23 (`runs/r23_empty_build.rst`):
-`make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the base
-from the sources of 676f311 and the ECO stages with the ECO scripts of
-ac3d6d2 (which change no base stage). The base gives SIGNOFF PASS with 29
-checks passed and R22's figures to the last digit, ECO 1 gives SIGNOFF PASS
-with 29, and every own check passes on both; their hand-off views pass
-`check-handoff`. ECO 2 is not signed off: SIGNOFF FAIL, 27 passed, on slack
-and electrical (see Open). The figures of this README are R23's unless a
-row names another run; `runs/signoff.csv` holds R23's rows.
+The sources at this commit are not signed off. Commit cf056df changed the
+RTL to mend three faults that failing tests found (an ABORT lost at the end
+of an AUTO capture, one idle STATUS cycle at the handover to the search, and
+the hresetn register sampling hresetn as data), and a6ff449 changed the
+closing and detailed-route stages. Their layout, run R24, is in progress
+from an empty build folder on 39d4db1 and has no figures yet.
+
+The last layouts signed off are R23's (`runs/r23_empty_build.rst`), of the
+sources of 676f311, before those mends: the base gave SIGNOFF PASS with 29
+checks passed and ECO 1 SIGNOFF PASS with 29, with every own check passing;
+ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and electrical. The layout
+figures of this README are R23's unless a row names another run;
+`runs/signoff.csv` holds R23's rows. The bench, coverage and mutant figures
+are of this commit's RTL (`make function`).
 The table gives the targets against the latest measured figures, each
 with its run and commit.
 
@@ -31,7 +36,7 @@ with its run and commit.
 | Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | 70,196 synthesized cells of the patched copy | 69,964 synthesized cells of the patched copy | R23 |
 | Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R23 |
 | Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | R23 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | R23 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (`make function` on 39d4db1; R23: 27 of 30) | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | R23 sign-off |
 | Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | R23 |
 | Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | 3.175 ns and 0.512 ns | 3.188 ns and 0.519 ns | R23 |
 | ECO readiness | 1.5 ns of loop stage slack | 1.870, 1.937 and 2.546 ns in engines 0 to 2; free rows 968.4, 960.9 and 960.9 um2 | check-eco passes (1.868, 1.937, 2.545 ns) | check-eco passes (1.833, 1.753, 2.351 ns; engine 2 free rows 923.4 um2) | R23 |
@@ -47,72 +52,70 @@ with its run and commit.
 
 Closed, with the run that shows it:
 
-- The RTL is complete at LAGS = 4 and frozen at 07f2a00. Every testbench
-  run passes bit for bit against the reference model (R23 sign-off).
+- The RTL is complete at LAGS = 4. Every testbench run passes bit for bit
+  against the reference model, coverage is 99.44% of lines and 99.28% of
+  branches (`make function` on 39d4db1).
+- The ABORT at the end of an AUTO capture (RV-26), the idle STATUS cycle at
+  the handover (RV-27) and the hresetn runt (RV-28) are mended in the RTL;
+  the handover sweep in the capture_rules run and `make hresetn-xprop` fail
+  on the RTL of f52cfc1 and pass on this one.
 - Global route has no overflow, and the detailed router converges to no
   marker from an empty build folder in about 2 hours at 14 threads (R20,
-  repeated by R23).
-- The base is signed off: SIGNOFF PASS with 29 checks passed and every own
-  check passing, from an empty build folder (R23; R22 before it with the
-  same figures).
-- The route repair stage keeps the clock trunk whole (RV-12), and the
-  stages' own per-corner extraction agrees with sign-off's within 1 ps
-  (RV-13; R23: +0.088 ns against +0.087 ns).
-- The cluster-level clock tree meets insertion and skew on the routed,
-  extracted design, and sign-off's clocks check passes (R23).
-- ECO readiness: each engine's loop stage keeps over 1.5 ns, and check-eco
-  reads the reserve's free sites (R23).
-- ECO 1 is signed off (R23): SIGNOFF PASS with 29 checks passed, setup
-  +0.087 ns, hold +0.053 ns, 138 cells and no diode, frozen passes, own
-  checks pass, hand-off views pass `check-handoff`.
-- ECO 2's equivalence (RV-22) and free rows (RV-25) are fixed: its R23
-  sign-off passes equiv against the composed netlist, and check-eco passes
-  with engine 2 at 923.4 um2 free.
-- The cause of the antenna breaks on untouched nets is found (RV-19): the
-  guide refresh's incremental global route destroyed the wires of all
-  1,407 nets with a diode in every session. The ECO stages keep those
-  wires (`flow/guides_kept.tcl`); ECO 1 then needed no diode.
-- Hand-off: `make handoff HANDOFF_REVISION=base` and `eco1` built the views
-  from R23, and `check-handoff` passed on both (ss setup 0.087 ns, ff hold
-  0.053 ns, equal to sign-off's). The integration notes are in
-  `doc/integration.rst`, and their 1.0% IR share per rail is an allocation
-  (R23 measured 0.50%).
+  repeated by R23). A global route left with overflow now stops the
+  detailed-route stage (RV-02).
+- On the sources before the mends, the base and ECO 1 were signed off in
+  R23 with every own check passing, and their hand-off views passed
+  `check-handoff`. The route repair stage keeps the clock trunk whole
+  (RV-12), and the stages' per-corner extraction agrees with sign-off's
+  within 1 ps (RV-13; R23: +0.088 ns against +0.087 ns).
+- ECO 2's equivalence (RV-22) and free rows (RV-25) are fixed (R23).
+- The cause of the antenna breaks on untouched nets is found (RV-19), and
+  the ECO stages keep the wires of the nets with a diode
+  (`flow/guides_kept.tcl`).
+- Mutants: 26 of 30 caught and 17 of 20 in control logic, and each of the
+  seven survivors (5, 6, 13, 23, 91, 92, 94) is proved equivalent by SBY
+  (`make mutant-proofs`), mutant 23 under the interface's rule that
+  firmware writes no trajectory, CAPCFG or RATE_STEP while the engine is
+  not idle (verification document, section 5).
+- The interface and integration notes answer the questions of test mode,
+  write data, AUTO on a rejected write, the candidate registers around a
+  search and an ABORT, `rst_n` and the buffer banks, burst spacing and the
+  writes that firmware must not make while the engine is not idle.
 
 Open:
 
-- ECO 2 is not signed off (R23): SIGNOFF FAIL, 27 passed, on slack (setup
+- The sources at this commit are not signed off: run R24 (base from an
+  empty build folder, then both ECO stages on it) is in progress. Hand-off
+  views of these sources do not exist yet, and release 1.0 is not made.
+- The SRAM address and mask pins must stay at 0.5 ns (RV-29). The closing
+  stage now sizes their drivers, and `check-sram-slew` holds 0.5 ns at three
+  corners, but sign-off itself holds them only to 1.5 ns because its timer
+  takes no pin in set_max_transition (pending row under electrical, with
+  `tool:`). R23's base ended with five pins at 0.55 to 0.59 ns.
+- ECO 2 was not signed off in R23: SIGNOFF FAIL, 27 passed, on slack (setup
   -1.109 ns on the STATUS read path to bit 6) and electrical (63 slew pins
-  at up to 3.414 ns, 8 capacitance pins, the base reset buffer place6545 at
-  611.5 fF). Its new nets were routed 5 to 13 times their pins'
-  half-perimeter (net9800: 194 um of pins, 2,481 um of wire), and the stage
-  repairs only before routing, on placement estimates (RV-23). The kept
-  base wires are a likely part of the cause, not shown apart. The fix, a
+  at up to 3.414 ns, 8 capacitance pins). Its new nets were routed 5 to 13
+  times their pins' half-perimeter (net9800: 194 um of pins, 2,481 um of
+  wire), and the stage repairs only before routing (RV-23). The fix, a
   repair on the global route's parasitics and an extraction and repair of
-  the ECO's nets after detailed routing, is not written yet. ECO 2 has no
-  hand-off views.
+  the ECO's nets after detailed routing, is not written yet.
 - The base's route repair and closing stages still strip the wires of the
-  nets with a diode (RV-19); a probe of the closing stage with them kept
-  routed 19 nets in place of 1,419 but left one net over the ratio, since
-  its antenna passes stop when the count does not fall. Both changes wait
-  for the next run of the base, which reruns route repair and closing.
+  nets with a diode (RV-19).
 - The route repair stage restarts its router on DRT-1231 (RV-17), and its
-  antenna passes still run five repair iterations (RV-18); the closing and
-  ECO stages run one.
-- Mutant 23 is equivalent only while firmware holds the trajectories during
-  a search, which the interface leaves undefined (verification document,
-  section 5).
+  antenna passes still run five repair iterations (RV-18).
 - The size is about twice the planned 36,000 cells (see below).
-- CI: `.ci/run` on a clean clone passed in 27 to 28 minutes (last CI run on
-  dfa3939: 1,607 s) against the aim of 20; the flow half sets the time
-  (RV-10).
-- Release 1.0 is not made: ECO 2 is not signed off.
+- CI: `.ci/run` on a clean clone passed in about 26 to 28 minutes (last:
+  1,551 s) against the aim of 20; the flow half sets the time (RV-10).
 
 ## RTL freeze
 
-The RTL is frozen at commit 07f2a00 (its last change, the sorter's squares
-summed over two cycles). The freeze was declared in commit f81fea8. No
-report since calls for an RTL change. From here an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 07f2a00 (the sorter's squares summed over two
+cycles), declared in f81fea8. Commit cf056df changed it again for three
+faults, each shown by a test that fails on the RTL before it (design review
+RV-26 to RV-28): reg_file masks the automatic search start with the
+registered abort, STATUS bit 1 reads the registered search start as busy,
+and hresetn clears its hclk register asynchronously. An RTL change still
+needs a reason from a report, a review or a failing test.
 
 ## Size
 
@@ -141,17 +144,20 @@ planned because of their multipliers with two register stages each.
 The test command is `make ci`, which `.ci/run` calls. It runs two halves side
 by side: the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 and the RTL simulation at LAGS = 5 on one side, and on the other the flow
-through scan stitching, `signoff run --early` on the stitched database and the
-floorplan check, which includes the chains.
+through scan stitching, `signoff run --early` on the stitched database, the
+floorplan check, which includes the chains, and `make hresetn-xprop`, a
+four-state run of the synthesized netlist with hresetn asserted between
+`hclk` edges.
 
 `make signoff` runs outside CI. It builds the base from its sources to GDS
 (`make gds`: synthesis, floorplan, placement, scan stitching, clock tree,
 global and detailed route, route repair, closing stage, fill), runs `signoff run signoff/ssb_search.toml`
 whole and the project's own checks (`make own-checks`: scan flush, four-state
-simulation, cell count, outline, utilization, clock insertion and skew, ECO
-hooks). It then stages each ECO on the base's routed database, signs it off
+simulation, cell count, outline, utilization, SRAM pin slew, clock
+insertion and skew, ECO hooks). It then stages each ECO on the base's routed database, signs it off
 with `signoff/ssb_search_eco1.toml` or `signoff/ssb_search_eco2.toml` from
-its patched copy, runs the scan, four-state, clock and ECO checks on its
+its patched copy, runs the scan, four-state, clock, ECO and SRAM pin slew
+checks on its
 database, and lists the three verdicts. `make signoff-base`,
 `make signoff-eco1` and `make signoff-eco2` run one revision each. Each own
 check has a `-broken` target that shows it failing on a damaged input.
