@@ -15,8 +15,10 @@ The sources at this commit are not signed off. Commit cf056df changed the
 RTL to mend three faults that failing tests found (an ABORT lost at the end
 of an AUTO capture, one idle STATUS cycle at the handover to the search, and
 the hresetn register sampling hresetn as data), and a6ff449 changed the
-closing and detailed-route stages. Their layout, run R24, is in progress
-from an empty build folder on 39d4db1 and has no figures yet.
+closing and detailed-route stages. Their layout, run R24 from an empty
+build folder on 39d4db1 (`runs/r24_mended_sources.rst`), has passed global
+route without overflow and the detailed router's first clean round, and
+its route repair, closing stage, sign-off and ECO stages have not run.
 
 The last layouts signed off are R23's (`runs/r23_empty_build.rst`), of the
 sources of 676f311, before those mends: the base gave SIGNOFF PASS with 29
@@ -85,8 +87,9 @@ Closed, with the run that shows it:
 Open:
 
 - The sources at this commit are not signed off: run R24 (base from an
-  empty build folder, then both ECO stages on it) is in progress. Hand-off
-  views of these sources do not exist yet, and release 1.0 is not made.
+  empty build folder, then both ECO stages on it) has reached detailed
+  routing. Hand-off views of these sources do not exist yet, and release
+  1.0 is not made.
 - The SRAM address and mask pins must stay at 0.5 ns (RV-29). The closing
   stage now sizes their drivers, and `check-sram-slew` holds 0.5 ns at three
   corners, but sign-off itself holds them only to 1.5 ns because its timer
