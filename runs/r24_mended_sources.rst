@@ -55,7 +55,8 @@ markers stayed near 220 to 450 from the 13th to the 17th round, all met1
 and met2 shorts and spacing in two spots of the peak sorter (x about 1,700
 um, y 550 um, and x 1,350 um, y 400 um), which then cleared. The first
 antenna check found 216 nets (R23: 230), and the route after their repair
-started with 27,719 markers and stood at 452 at 22:19.
+started with 27,719 markers and stood at 363 at 22:32, when this record was
+written; the second and third antenna checks were still to come.
 
 3. Not run yet
 ==============
