@@ -64,8 +64,10 @@ GROUTE_STAMP    := $(call stamp,groute,$(STAGE_SOURCES) flow/global_route.tcl)
 ANTENNA_STAMP   := $(call stamp,antenna,$(STAGE_SOURCES) flow/route_antennas.tcl)
 DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl,$(ROUTE_CORES))
 ECO_STAMP       := $(call stamp,eco,$(STAGE_SOURCES) flow/route_eco.tcl flow/route_eco_repair.tcl flow/route_nets.tcl \
+                     flow/stage_journal.tcl \
                      flow/route_eco_check.tcl flow/extract_spef.tcl flow/guides.tcl,$(ROUTE_CORES))
 CLOSE_STAMP     := $(call stamp,close,$(STAGE_SOURCES) flow/route_close.tcl flow/route_close_fix.tcl flow/route_close_check.tcl \
+                     flow/stage_journal.tcl \
                      flow/route_session.tcl flow/extract_spef.tcl flow/guides.tcl,$(CLOSE_CORES))
 FINISH_STAMP    := $(call stamp,finish,$(STAGE_SOURCES) flow/finish.tcl)
 REPORT_STAMP    := $(call stamp,report,$(STAGE_SOURCES) flow/report_placed.tcl flow/layout_image.py)
@@ -168,10 +170,16 @@ $(RESULTS)/5_1_grt.odb: $(ANTENNA_STAMP) $(RESULTS)/5_1_grt_repaired.odb
 $(RESULTS)/5_2_route.odb: $(DROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# The route repair and closing stages go on from their journals after a
+# stop (flow/stage_journal.tcl); the log of the part before is kept
+keep_log = [ ! -s $(1) ] || { echo "==== log kept at $$(date -u +%FT%TZ)"; cat $(1); } >> $(1).earlier
+
 $(RESULTS)/5_3_eco.odb: $(ECO_STAMP) $(RESULTS)/5_2_route.odb
+	$(call keep_log,$(LOGS)/5_3_eco.log)
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/route_eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
 
 $(RESULTS)/5_4_close.odb: $(CLOSE_STAMP) $(RESULTS)/5_3_eco.odb
+	$(call keep_log,$(LOGS)/5_4_close.log)
 	NUM_CORES=$(CLOSE_CORES) openroad -no_init -no_splash -threads $(CLOSE_CORES) -exit flow/route_close.tcl 2>&1 | tee $(LOGS)/5_4_close.log
 
 $(FINAL)/6_final.odb: $(FINISH_STAMP) $(RESULTS)/5_4_close.odb

@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG := signoff/ssb_search.toml
 
-.PHONY: ci ci-verify ci-layout function model-test lags5 hresetn-xprop
+.PHONY: ci ci-verify ci-layout function model-test lags5 hresetn-xprop journal-test journal-test-broken
 
 # Cores of the sign-off checks on the RTL, beside the flow's NUM_CORES
 FUNCTION_JOBS ?= 6
@@ -36,6 +36,21 @@ hresetn-xprop: $(HRESETN_XPROP_NETLIST)
 	cat $(HRESETN_XPROP_DIR)/run.log
 	grep -q '^PASS hresetn-xprop ' $(HRESETN_XPROP_DIR)/run.log
 
+# The journal of the route repair and closing stages, and the same test on a
+# copy of the journal whose key is never compared, which it must fail
+journal-test:
+	tclsh scripts/test_stage_journal.tcl
+
+journal-test-broken:
+	mkdir -p build/checks
+	sed 's/if {\[lindex $$lines 0\] eq "key $$::journal_key"}/if {1}/' flow/stage_journal.tcl > build/checks/journal_keyless.tcl
+	grep -q '^    if {1} {$$' build/checks/journal_keyless.tcl
+	if tclsh scripts/test_stage_journal.tcl build/checks/journal_keyless.tcl > build/checks/journal_keyless.log 2>&1; then \
+	  echo "FAIL journal-test-broken the keyless journal passes, see build/checks/journal_keyless.log"; exit 1; \
+	else \
+	  echo "PASS journal-test-broken the keyless journal fails ($$(grep -c '^FAIL journal ' build/checks/journal_keyless.log) checks)"; \
+	fi
+
 # Everything that a landing must pass. The checks on the RTL run beside the
 # flow, each side in its own order, with NUM_CORES and FUNCTION_JOBS
 # together under the machine's 15 cores.
@@ -43,7 +58,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-verify ci-layout
 
 ci-verify: $(ADDITIONAL_LEFS)
-	$(MAKE) --no-print-directory -j 1 model-test function lags5
+	$(MAKE) --no-print-directory -j 1 model-test journal-test journal-test-broken function lags5
 
 ci-layout: $(ADDITIONAL_LEFS)
 	$(MAKE) --no-print-directory -j 1 ci-flow early check-floorplan hresetn-xprop

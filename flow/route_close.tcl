@@ -12,6 +12,10 @@
 set results $::env(FLOW_DIR)/results
 set reports $::env(FLOW_DIR)/reports
 
+# A stopped run goes on from its last finished step (stage_journal.tcl)
+source [file join [file dirname [file normalize [info script]]] stage_journal.tcl]
+set resumed [journal_open 5_4_close $::env(FLOW_DIR)/stamps/close $results/5_3_eco.odb]
+
 proc step {script settings} {
   exec env {*}$settings openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
     >@ stdout 2>@ stderr
@@ -29,7 +33,9 @@ proc extract {database round} {
 # The router starts again after each DRT-1231 from the same database, with
 # the nets of the pins without access point released, at most six times
 set release $reports/5_4_close_release.txt
-file delete -force $release
+if {!$resumed} {
+  file delete -force $release
+}
 proc route {input output round} {
   file delete -force $output
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
@@ -46,14 +52,23 @@ proc route {input output round} {
   error "the router stopped on DRT-1231 six times in round $round"
 }
 
+proc spefs {round} {
+  return [list $::reports/5_4_close_${round}_slow.spef $::reports/5_4_close_${round}_fast.spef]
+}
+
 set database $results/5_3_eco.odb
-extract $database 0
+journal_step extract_0 [spefs 0] {
+  extract $database 0
+}
 for {set round 1} {$round <= 2} {incr round} {
   set result $reports/5_4_close_round_$round.txt
-  step flow/route_close_fix.tcl [list CLOSE_IN=$database CLOSE_OUT=$results/5_4_close_fix_$round.odb \
-    CLOSE_SLOW_SPEF=$reports/5_4_close_[expr {$round - 1}]_slow.spef \
-    CLOSE_FAST_SPEF=$reports/5_4_close_[expr {$round - 1}]_fast.spef \
-    CLOSE_ROUND=$round CLOSE_RESULT=$result]
+  journal_step fix_$round [list $result] {
+    file delete -force $result
+    step flow/route_close_fix.tcl [list CLOSE_IN=$database CLOSE_OUT=$results/5_4_close_fix_$round.odb \
+      CLOSE_SLOW_SPEF=$reports/5_4_close_[expr {$round - 1}]_slow.spef \
+      CLOSE_FAST_SPEF=$reports/5_4_close_[expr {$round - 1}]_fast.spef \
+      CLOSE_ROUND=$round CLOSE_RESULT=$result]
+  }
   set input [open $result]
   lassign [read $input] changed antenna_nets left_to_router
   close $input
@@ -61,9 +76,13 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "round $round: nothing to change"
     break
   }
-  route $results/5_4_close_fix_$round.odb $results/5_4_close_route_$round.odb $round
+  journal_step route_$round [list $results/5_4_close_route_$round.odb] {
+    route $results/5_4_close_fix_$round.odb $results/5_4_close_route_$round.odb $round
+  }
   set database $results/5_4_close_route_$round.odb
-  extract $database $round
+  journal_step extract_$round [spefs $round] {
+    extract $database $round
+  }
   set last_round $round
 }
 

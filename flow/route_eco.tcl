@@ -10,6 +10,10 @@
 set results $::env(FLOW_DIR)/results
 set reports $::env(FLOW_DIR)/reports
 
+# A stopped run goes on from its last finished step (stage_journal.tcl)
+source [file join [file dirname [file normalize [info script]]] stage_journal.tcl]
+set resumed [journal_open 5_3_eco $::env(FLOW_DIR)/stamps/eco $results/5_2_route.odb]
+
 proc step {script settings} {
   exec env {*}$settings openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
     >@ stdout 2>@ stderr
@@ -34,7 +38,9 @@ proc extract {database round} {
 # R20b and R20c each stopped on the same reset pin of u_sort/cand_mag[40]
 # in their first call, after eight minutes of pin access.
 set release $reports/5_3_eco_release.txt
-file delete -force $release
+if {!$resumed} {
+  file delete -force $release
+}
 proc route {input output round} {
   set release $::release
   file delete -force $output
@@ -53,15 +59,24 @@ proc route {input output round} {
 }
 
 # Repair rounds
+proc spefs {round} {
+  return [list $::reports/5_3_eco_${round}_slow.spef $::reports/5_3_eco_${round}_fast.spef]
+}
+
 set database $results/5_2_route.odb
-extract $database 0
+journal_step extract_0 [spefs 0] {
+  extract $database 0
+}
 set changed_total 0
 # A fourth round only reports the timing of the third
 for {set round 1} {$round <= 4} {incr round} {
   set result $reports/5_3_eco_round_$round.txt
-  step flow/route_eco_repair.tcl [list REPAIR_IN=[file tail $database] REPAIR_OUT=$results/5_3_eco_repair_$round.odb \
-    REPAIR_SLOW_SPEF=$reports/5_3_eco_[expr {$round - 1}]_slow.spef \
-    REPAIR_FAST_SPEF=$reports/5_3_eco_[expr {$round - 1}]_fast.spef REPAIR_ROUND=$round REPAIR_RESULT=$result]
+  journal_step repair_$round [list $result] {
+    file delete -force $result
+    step flow/route_eco_repair.tcl [list REPAIR_IN=[file tail $database] REPAIR_OUT=$results/5_3_eco_repair_$round.odb \
+      REPAIR_SLOW_SPEF=$reports/5_3_eco_[expr {$round - 1}]_slow.spef \
+      REPAIR_FAST_SPEF=$reports/5_3_eco_[expr {$round - 1}]_fast.spef REPAIR_ROUND=$round REPAIR_RESULT=$result]
+  }
   set input [open $result]
   lassign [read $input] setup hold changed rerouted loop
   close $input
@@ -69,9 +84,13 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   incr changed_total $changed
-  route $results/5_3_eco_repair_$round.odb $results/5_3_eco_route_$round.odb $round
+  journal_step route_$round [list $results/5_3_eco_route_$round.odb] {
+    route $results/5_3_eco_repair_$round.odb $results/5_3_eco_route_$round.odb $round
+  }
   set database $results/5_3_eco_route_$round.odb
-  extract $database $round
+  journal_step extract_$round [spefs $round] {
+    extract $database $round
+  }
 }
 puts "$changed_total cells added or resized on the routed design"
 

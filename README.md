@@ -145,7 +145,9 @@ planned because of their multipliers with two register stages each.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs two halves side
-by side: the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+by side: the model tests, the test of the routed stages' journal (`make
+journal-test`, with `journal-test-broken` showing it fail on a journal that
+never compares its key), `signoff run --only lock,design,bench,coverage,mutants`
 and the RTL simulation at LAGS = 5 on one side, and on the other the flow
 through scan stitching, `signoff run --early` on the stitched database, the
 floorplan check, which includes the chains, and `make hresetn-xprop`, a
@@ -165,7 +167,10 @@ database, and lists the three verdicts. `make signoff-base`,
 `make signoff-eco1` and `make signoff-eco2` run one revision each. Each own
 check has a `-broken` target that shows it failing on a damaged input.
 `make handoff HANDOFF_REVISION=base|eco1|eco2` builds a revision's hand-off
-views.
+views. The route repair and closing stages run for hours as chains of
+OpenROAD sessions; one that was stopped goes on from its last finished
+session at the next `make`, where its stamp and input database are
+unchanged (`flow/stage_journal.tcl`).
 
 ## Tools
 
