@@ -7,6 +7,7 @@ set stage_input 6_0_base.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 source [file join [file dirname [file normalize [info script]]] guides_kept.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
 
 set block     [ord::get_db_block]
 set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -925,6 +926,7 @@ foreach name [dict keys $touched] {
 puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 write_db $results/6_1_eco_grt.odb
+report_eco_wires [dict keys $touched] $reports/6_1_eco_grt_wires.txt "ECO nets after the incremental global route"
 
 # The router and everything after it run in sessions of their own, because
 # a detailed_route that stopped on DRT-1231 cannot go on in its session
@@ -935,6 +937,7 @@ close $output
 set output [open $reports/6_eco_start.tcl w]
 puts $output [list set start_state $start_state]
 puts $output [list set removed $removed]
+puts $output [list set start_nets $start_nets]
 close $output
 
 # The stage's own scripts lie beside this one, which may be newer than the copy's
@@ -969,6 +972,33 @@ proc route {input output} {
 
 set routed $results/6_2_eco_route.odb
 route $results/6_1_eco_grt.odb $routed
+
+# Repair on the routed wires (RV-23): the stage's first repair reads
+# placement estimates, and the routed nets can run far longer than their
+# pins' span. Each round extracts the routed database at both corners,
+# repairs the ECO's nets (eco_route_repair.tcl) and routes the changed ones
+# again, at most twice.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+for {set round 1} {$round <= 2} {incr round} {
+  foreach {corner rc} {slow max fast min} {
+    step extract_spef.tcl [list EXTRACT_ODB=$routed EXTRACT_SPEF=$reports/6_2_eco_${round}_$corner.spef \
+      EXTRACT_RULES=$rules_dir/rules.openrcx.sky130A.$rc.calibre]
+  }
+  set result $reports/6_2_eco_repair_$round.txt
+  step eco_route_repair.tcl [list REPAIR_IN=$routed REPAIR_OUT=$results/6_2_eco_repair_$round.odb \
+    REPAIR_SLOW_SPEF=$reports/6_2_eco_${round}_slow.spef REPAIR_FAST_SPEF=$reports/6_2_eco_${round}_fast.spef \
+    REPAIR_ROUND=$round REPAIR_RESULT=$result ECO_START=$reports/6_eco_start.tcl \
+    ECO_NETS=$reports/6_eco_nets.txt ECO_NAME=$eco_name]
+  set input [open $result]
+  lassign [read $input] setup hold changed rerouted_nets
+  close $input
+  puts "ECO repair round $round: setup $setup ns, hold $hold ns before; $changed cells changed, $rerouted_nets nets routed again"
+  if {$rerouted_nets == 0} {
+    break
+  }
+  set routed $results/6_2_eco_reroute_$round.odb
+  route $results/6_2_eco_repair_$round.odb $routed
+}
 
 # Nets over the antenna ratio that carry diodes, which the router's antenna
 # passes cannot repair, are split and routed once more (eco_close.tcl)

@@ -68,6 +68,13 @@ proc check_cell_limit {stage} {
 
 check_cell_limit "after routing"
 
+# The ECO's nets against their pins' span, for the run record (RV-23)
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+set input [open $reports/6_eco_nets.txt]
+set eco_net_names [split [string trim [read $input]] "\n"]
+close $input
+report_eco_wires $eco_net_names $reports/6_eco_wires.txt "ECO nets, final route"
+
 # ----------------------------------------------------------------------------
 # Fill and views
 # ----------------------------------------------------------------------------
