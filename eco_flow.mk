@@ -80,7 +80,8 @@ $(ECO_ROOT)/%/flow/results/6_0_patch.tcl: $(ECO_ROOT)/%/flow/results/1_synth.v $
 # each.
 $(ECO_ROOT)/%/flow/final/6_final.odb: $(ECO_ROOT)/%/flow/results/6_0_patch.tcl $(ECO_BASE_ODB) flow/eco.tcl \
                                       flow/route_session.tcl flow/eco_close.tcl flow/eco_finish.tcl flow/guides_kept.tcl \
-                                      flow/eco_wires.tcl flow/eco_route_repair.tcl flow/extract_spef.tcl
+                                      flow/eco_wires.tcl flow/eco_route_repair.tcl flow/extract_spef.tcl \
+                                      flow/eco_patch.tcl flow/stage_journal.tcl
 	ln -sf $(abspath $(ECO_BASE_ODB)) $(ECO_ROOT)/$*/flow/results/6_0_base.odb
 	$(MAKE) -C $(ECO_ROOT)/$*/src --no-print-directory eco-stage \
 	  FLOW_DIR=$(abspath $(ECO_ROOT)/$*/flow) ECO_NAME=$* ECO_SCRIPT=$(abspath flow/eco.tcl) \
@@ -90,6 +91,7 @@ $(ECO_ROOT)/%/flow/final/6_final.odb: $(ECO_ROOT)/%/flow/results/6_0_patch.tcl $
 
 eco-stage:
 	mkdir -p $(FLOW_DIR)/logs
+	$(call keep_log,$(FLOW_DIR)/logs/6_eco.log)
 	ECO_NAME=$(ECO_NAME) ECO_PATCH=$(ECO_PATCH) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
 	ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) \
 	ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \

@@ -738,7 +738,7 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--work", required=True, help="folder for the miter and its proof")
     parser.add_argument("--abc", default="yosys-abc")
-    parser.add_argument("--patch", required=True, help="Tcl edits for flow/eco.tcl")
+    parser.add_argument("--patch", required=True, help="Tcl edits for flow/eco_patch.tcl")
     parser.add_argument("--report", required=True)
     parser.add_argument("--named", help="the new netlist with the base's unchanged modules and register names")
     options = parser.parse_args()
