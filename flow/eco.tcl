@@ -8,7 +8,7 @@
 # extraction and repair on the routed wires (eco_route_repair.tcl), the
 # split of antenna nets with diodes (eco_close.tcl) and the cell count, fill
 # and views (eco_finish.tcl). A detailed_route that stopped on DRT-1231
-# cannot go on in its session (route_nets.tcl), which is one reason for the
+# cannot go on in its session (route_session.tcl), which is one reason for the
 # chain. A stage that was stopped goes on from its last finished session
 # (stage_journal.tcl), under a key made of the stage's scripts, the patch,
 # the copy's flow settings and constraints, the base's extraction and scan

@@ -935,7 +935,7 @@ report_eco_wires [dict keys $touched] $reports/6_1_eco_grt_wires.txt "ECO nets a
 
 # The router and everything after it run in sessions of their own, because
 # a detailed_route that stopped on DRT-1231 cannot go on in its session
-# (route_nets.tcl). The ECO's nets and the start state go with them.
+# (route_session.tcl). The ECO's nets and the start state go with them.
 set output [open $reports/6_eco_nets.txt w]
 puts $output [join [dict keys $touched] "\n"]
 close $output

@@ -48,6 +48,11 @@ if {![grt::have_routes]} {
   error "the database has no global route"
 }
 
+# Guides of the nets with a diode, before any parasitics are estimated or
+# read (guides_kept.tcl: an incremental round opened after that stops on
+# EST-0104)
+refresh_guides_kept
+
 # The ECO's nets, as the stage listed them
 set eco_nets [dict create]
 set input [open $::env(ECO_NETS)]
@@ -208,7 +213,6 @@ if {[llength $loop_pins] == 0} {
 }
 set_max_delay [expr {[get_property [get_clocks clk] period] - 1.6}] -to $loop_pins
 
-refresh_guides_kept
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -2,10 +2,17 @@
 # guides_kept.tcl  -  guide refresh that keeps the detailed wires
 # ============================================================================
 
-# refresh_guides (guides.tcl) marks every net with a diode for the
-# incremental global router, so that its guides reach the diode pins. The
-# incremental router destroys the detailed wires of every net that it routes
-# again: a probe on R23's route repair database found 7,783 diode pins on
+# Antenna repair on routed wires connects a diode to a net after its global
+# route, so that the net's saved guides do not reach the diode's pin. Repair
+# that builds a buffer tree from the global routes then stops (R20c, round 2
+# of the route repair stage: RSZ-0074 on u_sort/net4270, a route to 6 of 7
+# pins). Every net with a diode is therefore marked for the incremental
+# global router, which rewrites its guides. It runs before parasitics are
+# estimated or read: an incremental round opened after this one stops on
+# EST-0104 once they are.
+#
+# The incremental router destroys the detailed wires of every net that it
+# routes again: a probe on R23's route repair database found 7,783 diode pins on
 # 1,407 nets, each net with its wires before -end_incremental and none
 # after. Every session that refreshes the guides therefore sends some 1,400
 # untouched nets back to the detailed router, which routes them afresh and
@@ -18,8 +25,9 @@
 # 1,407 nets refreshed, every wire back with its length and shape count
 # unchanged, and check_antennas at the same four nets.
 #
-# The ECO stages use it. The base's route repair and closing stages still
-# use refresh_guides, whose change would start them again.
+# Every stage after detailed routing uses it: the ECO stages from R23, the
+# base's route repair and closing stages from R24. Until R23 those ran the
+# version without the hold (guides.tcl, removed after R23).
 proc refresh_guides_kept {} {
   global_route -start_incremental
   set block [ord::get_db_block]

@@ -19,7 +19,7 @@
 set stage_input [file tail $::env(CLOSE_IN)]
 set ::clock_tree_built 1
 source flow/load.tcl
-source flow/guides.tcl
+source flow/guides_kept.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -118,7 +118,7 @@ foreach name $antenna_names {
 # State before the edits
 # ----------------------------------------------------------------------------
 
-refresh_guides
+refresh_guides_kept
 global_route -start_incremental
 
 set before [dict create]

@@ -5,7 +5,7 @@
 # Each step runs in a session of its own and hands on a database. Extraction
 # reorders the wires in memory, so that the router cannot read some of them
 # back (DRT-1010), and a router stopped by DRT-1231 cannot go on in its
-# session (route_nets.tcl).
+# session (route_session.tcl).
 
 set results $::env(FLOW_DIR)/results
 set reports $::env(FLOW_DIR)/reports
@@ -46,8 +46,8 @@ proc route {input output round} {
   file delete -force $output
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
     set settings [list ROUTE_IN=$input ROUTE_OUT=$output ROUTE_RELEASE=$release \
-                    ROUTE_DRC=$::reports/5_3_eco_drc.rpt]
-    if {![catch {step flow/route_nets.tcl $settings}]} {
+                    ROUTE_DRC=$::reports/5_3_eco_drc_$round.rpt ROUTE_ANTENNA_PASSES=5]
+    if {![catch {step flow/route_session.tcl $settings}]} {
       return
     }
     if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3} {

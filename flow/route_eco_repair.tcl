@@ -5,7 +5,7 @@
 set stage_input $::env(REPAIR_IN)
 set ::clock_tree_built 1
 source flow/load.tcl
-source flow/guides.tcl
+source flow/guides_kept.tcl
 
 set block [ord::get_db_block]
 
@@ -21,7 +21,7 @@ if {![grt::have_routes]} {
   error "the database has no global route"
 }
 
-refresh_guides
+refresh_guides_kept
 
 # Repair estimates the nets that it changes by placement, because the
 # routed database's guides no longer match every net (RSZ-0074)

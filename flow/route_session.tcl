@@ -2,18 +2,17 @@
 # route_session.tcl  -  detailed route and antenna passes of a changed design
 # ============================================================================
 
-# The router session of the closing stage (route_close.tcl) and of the ECO
-# stage (eco.tcl). It reads ROUTE_IN, routes, runs the antenna passes and
+# The router session of the route repair stage (route_eco.tcl), the closing
+# stage (route_close.tcl) and the ECO stage (eco.tcl). It reads ROUTE_IN, routes, runs the antenna passes and
 # writes ROUTE_OUT. A detailed_route that stopped on DRT-1231 leaves the
 # router unable to converge in the same session (over a thousand shorts
 # that no later round removes), so a pin without an access point ends the
 # session with exit code 3 and its net appended to ROUTE_RELEASE, and the
 # caller starts it again from the same input.
 #
-# The route repair stage keeps its own copy of these steps in
-# route_nets.tcl, whose antenna passes run five repair iterations each and
-# keep the last pass; both differ here for the reasons given at
-# antenna_passes.
+# Until R23 the route repair stage kept its own copy of these steps
+# (route_nets.tcl, removed after R23), whose antenna passes ran five repair
+# iterations each and kept the last pass (RV-18).
 
 proc route_open {} {
   set_thread_count $::env(NUM_CORES)
@@ -128,7 +127,12 @@ proc antenna_nets {pass} {
 # wires (GRT-0121): in R21's route repair stage, five iterations in one pass
 # found 2, 1, 2, 3 and 7 violations and added 96 diodes. Each reroute can
 # break the rule on other nets (R21: 13, 2, 1 and then 4 nets), so the pass
-# with the fewest nets is the one written to ROUTE_OUT.
+# with the fewest nets is the one written to ROUTE_OUT. Passes go on while
+# the nets over the ratio differ from the pass before, since the router's
+# repair of one net's neighbours can break the rule on another and the next
+# pass mends that one (R23's closing-stage probe with the wires kept
+# stopped at 1 net, 1 net); they stop when the same nets remain, since a
+# further pass would repeat the last.
 proc antenna_passes {max_passes} {
   # Repair needs the global router's state, which an empty incremental
   # round rebuilds from the saved guides
@@ -136,18 +140,19 @@ proc antenna_passes {max_passes} {
   global_route -end_incremental -allow_congestion
 
   set best -1
-  set previous -1
+  set previous {}
   for {set pass 1} {1} {incr pass} {
-    set count [llength [antenna_nets $pass]]
+    set names [lsort [antenna_nets $pass]]
+    set count [llength $names]
     if {$best < 0 || $count < $best} {
       write_db $::env(ROUTE_OUT)
       set best $count
       puts "antenna pass $pass: written as the session's result"
     }
-    if {$count == 0 || $pass > $max_passes || ($previous >= 0 && $count >= $previous)} {
+    if {$count == 0 || $pass > $max_passes || ($pass > 1 && $names eq $previous)} {
       break
     }
-    set previous $count
+    set previous $names
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
     route
   }
