@@ -58,8 +58,64 @@ antenna check found 216 nets (R23: 230), and the route after their repair
 started with 27,719 markers and stood at 363 at 22:32, when this record was
 written; the second and third antenna checks were still to come.
 
-3. Not run yet
+3. Second part
 ==============
 
+The working session ended at 22:40 with the router in its route after the
+first antenna repair, and the stage was lost with it: the detailed-route
+stage is one OpenROAD session and writes its database only at its end. The
+build folder kept every stage up to ``5_1_grt.odb``. At 23:05 the same
+command started the detailed-route stage again in the same folder, from the
+clone moved to bcbac56, whose changes from 39d4db1 touch no stage's
+sources (checks, documents, the pending list and mutant proofs), so every
+stamp up to the router's held. The router's first round again ended with
+106,639 markers, the first part's figure.
+
+Before the route repair stage begins, the clone moves to the commit that
+adds the stage journals and the wire-keeping guide refresh for the base's
+route repair and closing stages (section 4); those change the stamps of
+those two stages only, which had not run.
+
+4. Global-route reserve trial
+=============================
+
+The router's first round has about 100,000 markers, and its late rounds
+spend 5 to 8 minutes each on a few hundred markers in two spots of the
+sorter, so two larger global-route reserves were tried from R24's clock
+tree database (``4_cts.odb``) in scratch build folders, each through the
+global-route stage, with the reserve set in every stage after placement.
+The placement does not read the reserve, so only the global route and what
+follows change. The figures are each stage's own log.
+
+====================== ==================== ==================== ======================
+Figure                 R24 (0.30, 0.25,     Trial A (0.45, 0.35, Trial B (0.60, 0.45,
+                       0.10)                0.10)                0.20, 0.15, 0.10)
+====================== ==================== ==================== ======================
+met1 to met5 capacity  287,350, 328,724,    220,531, 270,786,    151,777, 238,516,
+after reserve          289,200, 195,044,    289,200, 195,044,    256,094, 168,184,
+                       32,331               32,331               32,331
+overflow after the     0 (3 edges in the    15 (14 edges, all at not cleared; the
+first route and its    report)              x 1,700 to 1,775 um) router dropped the
+ten extra rounds                                                 trees' rules one net
+                                                                 at a time
+setup before, after    -1.010, -0.158       -0.993, -0.169       stopped
+repair (ns)
+antenna repair at      5,835 diodes, 6 nets 8,606 diodes, 21     stopped
+global route           left                 nets left
+====================== ==================== ==================== ======================
+
+Trial B was stopped in its congestion rounds after 10 minutes, with eight
+of the trees' rules dropped and overflow left. Trial A routed with overflow
+left in the sorter's spot that slows the detailed router, and put half as
+many diodes again. Neither reserve is taken: the spot is local, where a
+larger reserve on every edge takes capacity that the block as a whole does
+not have at 82% utilization of the core with its SRAMs. The detailed router
+was not run on either trial. The trials' logs are not kept in the
+repository.
+
+5. Not run yet
+==============
+
+The detailed-route stage was running when this record was last written.
 Route repair, the closing stage, fill, the base's sign-off and own checks,
-and both ECO stages had not run when this record was written.
+and both ECO stages had not run.
