@@ -14,6 +14,21 @@
 # (route_nets.tcl, removed after R23), whose antenna passes ran five repair
 # iterations each and kept the last pass (RV-18).
 
+# With a list of the stage's own nets (ROUTE_ANTENNA_NETS), their wires are
+# measured against their pins' span after the first route and after each
+# antenna pass (eco_wires.tcl), so that a detour is seen at the call that
+# made it (RV-23)
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+proc measure_wires {label} {
+  if {![info exists ::env(ROUTE_ANTENNA_NETS)] || $::env(ROUTE_ANTENNA_NETS) eq ""} {
+    return
+  }
+  set input [open $::env(ROUTE_ANTENNA_NETS)]
+  set names [split [string trim [read $input]] "\n"]
+  close $input
+  report_eco_wires $names [file rootname $::env(ROUTE_DRC)]_wires_$label.txt "stage's nets, $label"
+}
+
 proc route_open {} {
   set_thread_count $::env(NUM_CORES)
   read_db $::env(ROUTE_IN)
@@ -155,6 +170,7 @@ proc antenna_passes {max_passes} {
     set previous $names
     repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion -diode_only
     route
+    measure_wires pass_$pass
   }
   puts "antenna passes: $best nets over the ratio in the result"
   return $best
@@ -171,5 +187,6 @@ proc antenna_passes {max_passes} {
 # sign-off.
 route_open
 route
+measure_wires first_route
 write_db $::env(ROUTE_OUT)
 antenna_passes $::env(ROUTE_ANTENNA_PASSES)
