@@ -113,7 +113,31 @@ not have at 82% utilization of the core with its SRAMs. The detailed router
 was not run on either trial. The trials' logs are not kept in the
 repository.
 
-5. Not run yet
+5. ECO 2 patch probe at global route
+====================================
+
+In R23, ECO 2's new nets were routed up to 13 times their pins'
+half-perimeter, and whether the guides or the detailed router made the
+detours was not read (RV-23). ECO 2's first session (``eco_patch.tcl`` of
+7f3b195, the patch, placement, first repair and incremental global
+route) was run in a scratch build folder on R24's global-route database
+(``5_1_grt.odb``, with its netlist written out as the base's), without the
+base's sign-off extraction, which does not exist yet, so repair read
+placement estimates alone. This is a probe, not the ECO stage: the base
+had no detailed wires and none of the route repair stage's cells.
+
+The session added 230 cells (90 tap buffers among them), removed 30 and
+moved or resized none, and its incremental global route gave the 396
+signal nets of the ECO 53,192 um of guides for 48,859 um of half-perimeter.
+Two nets have guides over twice their half-perimeter plus 100 um, both
+54-pin nets whose tree spans them (``engine_rst_n`` 1,062.6 um for 471.2
+um, ``u_regs/net8028`` 979.8 um for 426.1 um); every 2-pin tap net's
+guides are within one global-route cell of its half-perimeter. On this
+database the global route therefore makes no detour of R23's kind. Whether
+the detailed router or its antenna passes make them is measured in the next
+ECO stage, which reports the ECO's nets after each of its router calls.
+
+6. Not run yet
 ==============
 
 The detailed-route stage was running when this record was last written.
