@@ -231,11 +231,14 @@ RV-17  minor    The route repair stage's router stopped on None yet; the release
                 DRT-1231 once in every round of R21, each  rounds, which removes repeats only.
                 time on a new RESET_B pin, and restarted
                 (about 15 minutes a round).
-RV-18  minor    Antenna repair on routed wires runs five   The closing stage and the ECO stage run one   R22 closing stage: 130 diodes net  open
-                iterations, which add diodes without       iteration a pass (route_session.tcl,          in two rounds; route repair stage
-                routing them: 1,071 diodes in R21's stage  d281bc5); the route repair stage still runs   not rerun
-                (GRT-0121).                                five (route_nets.tcl, unchanged so that R21's
-                                                           stage is kept).
+RV-18  minor    Antenna repair on routed wires runs five   Every stage after detailed routing runs one   R22 closing stage: 130 diodes net  open
+                iterations, which add diodes without       iteration a pass in the shared router session in two rounds; route repair stage
+                routing them: 1,071 diodes in R21's stage  (route_session.tcl): the closing and ECO      with one iteration a pass not yet
+                (GRT-0121).                                stages from d281bc5, the route repair stage   run (R24)
+                                                           from 38d9415, whose own copy of the session
+                                                           (route_nets.tcl) is removed. Passes go on
+                                                           while the nets over the ratio differ from the
+                                                           pass before.
 RV-19  serious  Each detailed_route call on a routed       Cause: the guide refresh of RV-15 marks every Closing stage probe with the wires open
                 database breaks the antenna rule on about  net with a diode for the incremental global   kept: 19 nets for the router
                 ten nets that it was not asked to change:  router, whose -end_incremental destroys the   against 1,419, 3 nets over the
@@ -243,16 +246,15 @@ RV-19  serious  Each detailed_route call on a routed       Cause: the guide refr
                 went from 1 net to 11 after its first      on R23's route repair database: 1,407 nets,   against 11, but 1 left after round
                 route; ECO 1's router left 7 base nets     none with a wire after it), so each session   2; R23 ECO 1: 0 nets over after
                 over the ratio.                            sends them all to the detailed router. Not    its first route, no diode; base
-                                                           the clock nets: routing clk and               stages not run with it
+                                                           the clock nets: routing clk and               stages with it not yet run (R24)
                                                            clock_entry_clk whole on that database
                                                            changed no other net and left the same 4 nets
                                                            over the ratio. guides_kept.tcl holds the
                                                            wires apart from their nets while the global
-                                                           router runs (ac3d6d2). The ECO stages use it;
-                                                           the route repair and closing stages keep
-                                                           guides.tcl until their next run, whose
-                                                           antenna passes must also go on while the nets
-                                                           differ.
+                                                           router runs: the ECO stages from ac3d6d2, the
+                                                           route repair and closing stages from 38d9415
+                                                           (guides.tcl removed), with antenna passes
+                                                           that go on while the nets differ.
 RV-20  serious  repair_antennas crashed (signal 11 in      The closing stage gives the removed diodes'   R22: closing stage ran two rounds  passed
                 setDiodeLoc) in the first closing run: it  names to the diodes with the highest numbers  of repair without a crash; probe:
                 numbers new diodes from the first free     (976b587); the ECO stage removes and renames  18 renamed, 61 inserted
@@ -277,18 +279,24 @@ RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patc
                                                            renumbered registers, held to the new netlist
                                                            by simulation of every cone end (d2e5e5a).
 RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    R23 ECO 2 sign-off: SIGNOFF FAIL,  open
-                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical)
-                fF and 2.075 ns, and the new register      extraction does not name; new and changed
-                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and
+                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical);
+                fF and 2.075 ns, and the new register      extraction does not name; new and changed     repair after routing not yet run
+                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and   (R24 ECO 2)
                 fF against 163 fF (R22 sign-off). R23: 63  repair then acted (10 resized, 8 buffers).
                 pins over the slew limit (3.414 ns at      Second cause (R23): nets routed 5 to 13 times
                 eco2_cell_30/B), 8 over capacitance        their half-perimeter (net9800: 194 um of
                 (place6545/X 611.5 fF) and setup -1.109 ns pins, 2,481 um of wire), which the stage
-                on the STATUS read path.                   never reads, since it repairs before routing
-                                                           only. None yet: a repair on global-route
-                                                           parasitics after the incremental global route
-                                                           and an extraction and repair of the ECO's
-                                                           nets after detailed routing.
+                on the STATUS read path.                   never read, since it repaired before routing
+                                                           only. The stage now extracts its routed
+                                                           database at both corners and repairs the
+                                                           ECO's nets on that extraction, freeing base
+                                                           nets with new pins that break a limit, in up
+                                                           to two rounds with a route after each
+                                                           (eco_route_repair.tcl, fa00310), and measures
+                                                           the ECO's nets after its global route and
+                                                           each router call (eco_wires.tcl). A probe of
+                                                           ECO 2's patch on R24's global route found no
+                                                           detour in the guides.
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).

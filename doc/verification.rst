@@ -211,6 +211,17 @@ check-eco           PASS, every item                                         fin
 Every ``-broken`` target has been run and passed, so each check was seen to
 fail on its damaged input.
 
+The route repair, closing and ECO stages go on after a stop from a journal
+of their finished sessions (``flow/stage_journal.tcl``). ``make
+journal-test``, in CI, runs a three-step stage in a scratch folder, stops it,
+and checks that the next start passes over the finished steps, that a
+changed stamp or input database begins anew, that a step whose output is
+missing runs again, and that a malformed journal or a missing input stops
+the stage (13 checks). ``make journal-test-broken`` runs the same test on a
+copy of the journal that never compares its key and passes only if the test
+fails; it failed 5 checks at commit d14b36a. The journal has not yet been
+resumed in a run of the flow.
+
 5. Surviving mutants
 ====================
 
