@@ -15,10 +15,15 @@ The sources at this commit are not signed off. Commit cf056df changed the
 RTL to mend three faults that failing tests found (an ABORT lost at the end
 of an AUTO capture, one idle STATUS cycle at the handover to the search, and
 the hresetn register sampling hresetn as data), and a6ff449 changed the
-closing and detailed-route stages. Their layout, run R24 from an empty
-build folder on 39d4db1 (`runs/r24_mended_sources.rst`), has passed global
-route without overflow and the detailed router's first clean round, and
-its route repair, closing stage, sign-off and ECO stages have not run.
+closing and detailed-route stages. Their layout is run R24
+(`runs/r24_mended_sources.rst`): from an empty build folder on 39d4db1
+through global route (no overflow), then the detailed-route stage, which a
+session's end cut off once and which ran again from the global-route
+database. Its route repair, closing stage, sign-off and ECO stages have
+not run; they will run with this commit's flow, whose route repair,
+closing and ECO stages differ from R23's (stage journals, wires of nets
+with a diode kept, ECO repair after routing), while the stages up to
+detailed routing are 39d4db1's.
 
 The last layouts signed off are R23's (`runs/r23_empty_build.rst`), of the
 sources of 676f311, before those mends: the base gave SIGNOFF PASS with 29
@@ -87,25 +92,32 @@ Closed, with the run that shows it:
 Open:
 
 - The sources at this commit are not signed off: run R24 (base from an
-  empty build folder, then both ECO stages on it) has reached detailed
-  routing. Hand-off views of these sources do not exist yet, and release
+  empty build folder, then both ECO stages on it) has reached the
+  detailed-route stage. Hand-off views of these sources do not exist yet, and release
   1.0 is not made.
 - The SRAM address and mask pins must stay at 0.5 ns (RV-29). The closing
   stage now sizes their drivers, and `check-sram-slew` holds 0.5 ns at three
   corners, but sign-off itself holds them only to 1.5 ns because its timer
   takes no pin in set_max_transition (pending row under electrical, with
-  `tool:`). R23's base ended with five pins at 0.55 to 0.59 ns.
+  `tool:`; tried again on 24 December with the machine's OpenSTA 3.1.0,
+  which still stops with STA-0100). R23's base ended with five pins at 0.55
+  to 0.59 ns.
 - ECO 2 was not signed off in R23: SIGNOFF FAIL, 27 passed, on slack (setup
   -1.109 ns on the STATUS read path to bit 6) and electrical (63 slew pins
   at up to 3.414 ns, 8 capacitance pins). Its new nets were routed 5 to 13
   times their pins' half-perimeter (net9800: 194 um of pins, 2,481 um of
-  wire), and the stage repairs only before routing (RV-23). The fix, a
-  repair on the global route's parasitics and an extraction and repair of
-  the ECO's nets after detailed routing, is not written yet.
-- The base's route repair and closing stages still strip the wires of the
-  nets with a diode (RV-19).
-- The route repair stage restarts its router on DRT-1231 (RV-17), and its
-  antenna passes still run five repair iterations (RV-18).
+  wire), and the stage repaired only before routing (RV-23). The stage now
+  extracts its routed database and repairs the ECO's nets on it, in up to
+  two rounds (fa00310), and measures its nets after each router call; this
+  has not run on a base yet. A probe of ECO 2's patch on R24's global route
+  found no detour in its guides.
+- The base's route repair and closing stages now keep the wires of the
+  nets with a diode (RV-19), and the route repair stage's antenna passes run
+  one repair iteration each (RV-18), from 38d9415; neither has run yet.
+- The route repair stage restarts its router on DRT-1231 (RV-17).
+- The detailed-route stage is one OpenROAD session of about four hours
+  (R24), so a session's end loses it whole; the stages after it go on from
+  their journals.
 - The size is about twice the planned 36,000 cells (see below).
 - CI: `.ci/run` on a clean clone passed in about 26 to 28 minutes (last:
   1,551 s) against the aim of 20; the flow half sets the time (RV-10).
