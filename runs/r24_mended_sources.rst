@@ -69,7 +69,23 @@ command started the detailed-route stage again in the same folder, from the
 clone moved to bcbac56, whose changes from 39d4db1 touch no stage's
 sources (checks, documents, the pending list and mutant proofs), so every
 stamp up to the router's held. The router's first round again ended with
-106,639 markers, the first part's figure.
+106,639 markers, the first part's figure, and the stage repeated the first
+part in every figure that both reached (216 nets at the first antenna
+check, 27,719 markers at the start of the route after it).
+
+The stage's four router calls took 33, 22, 13 and 10 rounds, each to no
+marker; the antenna checks before the second to fourth calls found 216, 43
+and 11 nets, and 6 nets remained at the end (the route repair and closing
+stages mend those). The last route has 3,462,356 um of wire and 667,627
+vias, and the stage wrote ``5_2_route.odb`` at 04:04 on 25 December, five
+hours after it started. For part of that time the global-route trials of
+section 4, the probe of section 5 and a CI run shared the machine, so the
+time is not the stage's alone.
+
+The checkout then moved to 5025b66, whose changes from bcbac56 touch the
+route repair, closing and ECO stages and no stage up to the router (every
+stamp up to ``droute`` unchanged), and ``make signoff SIGNOFF_FLAGS=--record``
+started at 04:13 in the same build folder with the route repair stage.
 
 Before the route repair stage begins, the clone moves to the commit that
 adds the stage journals and the wire-keeping guide refresh for the base's
@@ -137,9 +153,30 @@ database the global route therefore makes no detour of R23's kind. Whether
 the detailed router or its antenna passes make them is measured in the next
 ECO stage, which reports the ECO's nets after each of its router calls.
 
-6. Not run yet
+6. Route repair, first round
+============================
+
+The route repair stage began its journal (``5_3_eco.journal``) and extracted
+the routed database at both corners; its first repair session then read:
+
+.. code-block:: text
+
+   guides: 1334 nets with a diode routed again globally, 1334 detailed wires kept
+   round 1: setup -0.500 ns, hold 0.023 ns, loop stage 0.769 ns
+   round 1: 702 nets of neighbouring cells routed again
+   round 1: 371 cells added or resized, 1145 nets routed again
+
+R23's first round read setup -0.379 ns, hold 0.036 ns and a loop stage of
+0.976 ns, and changed 293 cells. With the wires kept, the 1,334 nets with a
+diode keep their routes, and the router session routes the 1,145 nets that
+the round changed or released. That router session was running at 04:20
+on 25 December, when this record was last written.
+
+7. Not run yet
 ==============
 
-The detailed-route stage was running when this record was last written.
-Route repair, the closing stage, fill, the base's sign-off and own checks,
-and both ECO stages had not run.
+The working session's end stops the route repair stage in its first router
+session; its journal keeps the extraction and the first repair, and the
+next ``make signoff`` in the same build folder goes on from there. The
+rest of route repair, the closing stage, fill, the base's sign-off and own
+checks, and both ECO stages have not run.

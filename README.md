@@ -19,8 +19,12 @@ closing and detailed-route stages. Their layout is run R24
 (`runs/r24_mended_sources.rst`): from an empty build folder on 39d4db1
 through global route (no overflow), then the detailed-route stage, which a
 session's end cut off once and which ran again from the global-route
-database. Its route repair, closing stage, sign-off and ECO stages have
-not run; they will run with this commit's flow, whose route repair,
+database and ended clean after four router calls (6 nets over the antenna
+ratio left for the stages after it). Its route repair stage started on
+5025b66's flow and had finished its extraction and first repair (setup
+-0.500 ns before repair, 371 cells changed) when this commit was made; the
+rest of route repair, the closing stage, sign-off and the ECO stages have
+not run. They run with this commit's flow, whose route repair,
 closing and ECO stages differ from R23's (stage journals, wires of nets
 with a diode kept, ECO repair after routing), while the stages up to
 detailed routing are 39d4db1's.
@@ -92,8 +96,8 @@ Closed, with the run that shows it:
 Open:
 
 - The sources at this commit are not signed off: run R24 (base from an
-  empty build folder, then both ECO stages on it) has reached the
-  detailed-route stage. Hand-off views of these sources do not exist yet, and release
+  empty build folder, then both ECO stages on it) has reached route
+  repair. Hand-off views of these sources do not exist yet, and release
   1.0 is not made.
 - The SRAM address and mask pins must stay at 0.5 ns (RV-29). The closing
   stage now sizes their drivers, and `check-sram-slew` holds 0.5 ns at three
