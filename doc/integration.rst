@@ -143,7 +143,9 @@ After ``rst_n`` rises, a transfer whose address phase ends at one of the first
 served. Firmware must retry an ERROR. ``rst_n`` must be low for at least two
 ``hclk`` periods for the ERROR bound to hold. In test mode both resets act
 without their synchronizers, and the engine side of the register bridge is
-reset by ``rst_n``.
+reset by ``rst_n``. In test mode ``hresetn`` must be asserted only while
+``rst_n`` is low, because it does not reset the engine side of the register
+bridge.
 
 5. Supply
 =========

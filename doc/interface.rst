@@ -48,6 +48,9 @@ and the registers work as in functional mode, except that ``rst_n`` and
 ``hresetn`` act without their synchronizers and the engine side of the
 register bridge is reset by ``rst_n``.
 
+In test mode ``hresetn`` must be asserted only while ``rst_n`` is low,
+because it does not reset the engine side of the register bridge.
+
 2. Front end
 ============
 
