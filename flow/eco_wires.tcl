@@ -68,13 +68,35 @@ proc net_guide_length {net gcell} {
   return $length
 }
 
-# Length of the net's detailed wires, in database units
+# Length of the net's detailed wires, in database units: the sum of the
+# centre-line lengths of its segments. dbWire's getLength returns an
+# unconverted uint64_t pointer in OpenROAD's Tcl binding, not a number, so
+# that every routed net stopped report_eco_wires at its format (a probe on
+# R24's 5_2_route.odb). Summed over every signal net of that database, the
+# segments give 3,462,067 um against the router's 3,462,356 um. The
+# iterator is made once a session: deleting one after use corrupted the
+# heap in the same probe.
 proc net_wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
   }
-  return [$wire getLength]
+  if {![info exists ::wire_path_iterator]} {
+    set ::wire_path_iterator [odb::dbWirePathItr]
+    set ::wire_path          [odb::dbWirePath]
+    set ::wire_path_shape    [odb::dbWirePathShape]
+  }
+  $::wire_path_iterator begin $wire
+  set length 0
+  while {[$::wire_path_iterator getNextPath $::wire_path]} {
+    while {[$::wire_path_iterator getNextShape $::wire_path_shape]} {
+      set shape [$::wire_path_shape cget -shape]
+      if {![$shape isVia]} {
+        incr length [$shape getLength]
+      }
+    }
+  }
+  return $length
 }
 
 # The global-route cell's size, from the guides of any net with a guide
