@@ -80,7 +80,7 @@ $(ECO_ROOT)/%/flow/results/6_0_patch.tcl: $(ECO_ROOT)/%/flow/results/1_synth.v $
 # each.
 $(ECO_ROOT)/%/flow/final/6_final.odb: $(ECO_ROOT)/%/flow/results/6_0_patch.tcl $(ECO_BASE_ODB) flow/eco.tcl \
                                       flow/route_session.tcl flow/eco_close.tcl flow/eco_finish.tcl flow/guides_kept.tcl \
-                                      flow/eco_wires.tcl flow/eco_route_repair.tcl flow/extract_spef.tcl \
+                                      flow/eco_wires.tcl flow/guides_direct.tcl flow/eco_route_repair.tcl flow/extract_spef.tcl \
                                       flow/eco_patch.tcl flow/stage_journal.tcl
 	ln -sf $(abspath $(ECO_BASE_ODB)) $(ECO_ROOT)/$*/flow/results/6_0_base.odb
 	$(MAKE) -C $(ECO_ROOT)/$*/src --no-print-directory eco-stage \

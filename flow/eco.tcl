@@ -34,7 +34,7 @@ proc step {script settings} {
 source [file join $eco_scripts stage_journal.tcl]
 set key_files {}
 foreach script {eco.tcl eco_patch.tcl route_session.tcl eco_route_repair.tcl eco_close.tcl eco_finish.tcl
-                guides_kept.tcl eco_wires.tcl extract_spef.tcl stage_journal.tcl} {
+                guides_kept.tcl guides_direct.tcl eco_wires.tcl extract_spef.tcl stage_journal.tcl} {
   lappend key_files [file join $eco_scripts $script]
 }
 lappend key_files $::env(ECO_PATCH) $::env(ECO_BASE_CHAINS) flow/config.mk flow/load.tcl \

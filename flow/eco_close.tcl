@@ -22,6 +22,8 @@ set stage_input [file tail $::env(CLOSE_IN)]
 set ::clock_tree_built 1
 source flow/load.tcl
 source [file join [file dirname [file normalize [info script]]] guides_kept.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+source [file join [file dirname [file normalize [info script]]] guides_direct.tcl]
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -174,5 +176,12 @@ foreach net $changed_nets {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# Nets that the incremental global route sent the long way round get
+# their pins' box as guides (guides_direct.tcl)
+set names {}
+foreach net $changed_nets {
+  lappend names [$net getName]
+}
+direct_guides $names
 puts "antenna: $count nets split by a buffer"
 write_db $::env(CLOSE_OUT)

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source [file join [file dirname [file normalize [info script]]] guides_kept.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_wires.tcl]
+source [file join [file dirname [file normalize [info script]]] guides_direct.tcl]
 
 set block     [ord::get_db_block]
 set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -930,6 +931,9 @@ foreach name [dict keys $touched] {
 }
 puts "$rerouted nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# Nets that the incremental global route sent the long way round get
+# their pins' box as guides (guides_direct.tcl)
+direct_guides [dict keys $touched]
 write_db $results/6_1_eco_grt.odb
 report_eco_wires [dict keys $touched] $reports/6_1_eco_grt_wires.txt "ECO nets after the incremental global route"
 

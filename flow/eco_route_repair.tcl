@@ -28,6 +28,7 @@ source flow/load.tcl
 set eco_scripts [file dirname [file normalize [info script]]]
 source [file join $eco_scripts guides_kept.tcl]
 source [file join $eco_scripts eco_wires.tcl]
+source [file join $eco_scripts guides_direct.tcl]
 source $::env(ECO_START)
 
 set block    [ord::get_db_block]
@@ -284,6 +285,9 @@ dict for {name pins} [net_state] {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# Nets that the incremental global route sent the long way round get
+# their pins' box as guides (guides_direct.tcl)
+direct_guides $rerouted_names
 puts "ECO repair round $round: $changed cells added or resized, $rerouted nets routed again"
 
 # The nets routed again join the stage's list, for its antenna passes and

@@ -20,6 +20,8 @@ set stage_input [file tail $::env(CLOSE_IN)]
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/guides_kept.tcl
+source flow/eco_wires.tcl
+source flow/guides_direct.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -209,11 +211,12 @@ report_worst_slack -min -digits 3
 set slew_limit [expr {0.9 * 1.5}]
 set_max_transition $slew_limit [current_design]
 
-proc slew_drivers {} {
+# The pins over the limit, each as a list of the pin, its limit and slew
+proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
-  set drivers [dict create]
+  set found {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
       continue
@@ -228,6 +231,21 @@ proc slew_drivers {} {
     if {[llength $sink] != 1} {
       error "slew report names pin $pin, which the design lacks"
     }
+    lappend found [list $sink $pin $slew]
+  }
+  return $found
+}
+proc slew_pins {} {
+  set pins {}
+  foreach violator [slew_violators] {
+    lappend pins [lindex $violator 0]
+  }
+  return $pins
+}
+proc slew_drivers {} {
+  set drivers [dict create]
+  foreach violator [slew_violators] {
+    lassign $violator sink pin slew
     set driver_pins [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
     foreach driver_pin $driver_pins {
       set cell [get_cells -of_objects $driver_pin]
@@ -282,6 +300,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+# The nets still over the limit go to direct_guides after the global
+# route: one that an earlier incremental global route sent round the
+# sorter's spot is given its pins' box and routed again (R24:
+# u_comb/g_engine[2].rotated_q[4], 2,757 um of wire for 383 um of pins,
+# 2.38 ns from the largest flop of its family)
+set slew_nets {}
+foreach pin [slew_pins] {
+  lappend slew_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+}
+set slew_nets [lsort -unique $slew_nets]
 set_max_transition 1.5 [current_design]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -312,20 +340,25 @@ foreach inst $locked {
 }
 
 set rerouted 0
+set rerouted_names {}
 dict for {name pins} [net_state] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    lappend rerouted_names $name
     incr rerouted
   }
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+set guided [direct_guides [lsort -unique [concat $rerouted_names $slew_nets]]]
 puts "round $round: $changed cells added or resized ($resized resized), $removed_diodes diodes removed,\
- $rerouted nets routed again, [llength $antenna_names] nets over the antenna ratio before"
+ $rerouted nets routed again, $guided nets given their pins' box, [llength $antenna_names] nets over the\
+ antenna ratio before"
 write_db $::env(CLOSE_OUT)
 
+# The first figure counts every change that needs the router
 set output [open $::env(CLOSE_RESULT) w]
-puts $output [list [expr {$changed + $removed_diodes}] [llength $antenna_names] $left_to_router]
+puts $output [list [expr {$changed + $removed_diodes + $guided}] [llength $antenna_names] $left_to_router]
 close $output

@@ -6,6 +6,8 @@ set stage_input $::env(REPAIR_IN)
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/guides_kept.tcl
+source flow/eco_wires.tcl
+source flow/guides_direct.tcl
 
 set block [ord::get_db_block]
 
@@ -133,12 +135,14 @@ foreach inst $locked {
 
 # Every net whose pins changed is routed again
 set rerouted 0
+set rerouted_names {}
 dict for {name pins} [net_state] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    lappend rerouted_names $name
     incr rerouted
   }
 }
@@ -185,5 +189,8 @@ foreach inst $changed_insts {
 puts "round $::env(REPAIR_ROUND): $released nets of neighbouring cells routed again"
 puts "round $::env(REPAIR_ROUND): $changed cells added or resized, $rerouted nets routed again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+# Nets that the incremental global route sent the long way round get
+# their pins' box as guides (guides_direct.tcl)
+direct_guides $rerouted_names
 write_db $::env(REPAIR_OUT)
 result $changed $rerouted
