@@ -45,13 +45,16 @@ stamp = $(shell mkdir -p $(STAMPS) && \
           { [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$sum" ] || echo $$sum > $(STAMPS)/$(1); } && \
           echo $(STAMPS)/$(1))
 
+# Synthesis reads design.json's file list alone (flow/config.mk), so its
+# stamp takes the list and the files, not the rest of design.json: the
+# bench's runs and the resets' declarations there change no netlist
 SYNTH_SETTINGS := $(DESIGN_NAME) $(PLATFORM) $(SYNTH_HDL_FRONTEND) $(SYNTH_HIERARCHICAL) \
-                  $(ABC_AREA) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(ADDITIONAL_LIBS)
+                  $(ABC_AREA) [$(ADDER_MAP_FILE)] $(SYNTH_ARGS) $(ADDITIONAL_LIBS) [$(VERILOG_FILES)]
 
 STAGE_SOURCES := flow/config.mk flow/load.tcl $(FLOW_SDC)
 
 VIEWS_STAMP     := $(call stamp,views,flow/macro_views.py)
-SYNTH_STAMP     := $(call stamp,synth,design.json $(VERILOG_FILES) $(SDC_FILE) flow/synth_keep_names.tcl flow/synth_adders.tcl,$(SYNTH_SETTINGS))
+SYNTH_STAMP     := $(call stamp,synth,$(VERILOG_FILES) $(SDC_FILE) flow/synth_keep_names.tcl flow/synth_adders.tcl,$(SYNTH_SETTINGS))
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(STAGE_SOURCES) flow/floorplan.tcl)
 MACROS_STAMP    := $(call stamp,macros,$(STAGE_SOURCES) flow/macro_place.tcl)
 PINS_STAMP      := $(call stamp,pins,$(STAGE_SOURCES) flow/io_place.tcl)

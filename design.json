@@ -26,7 +26,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {"port": "hresetn", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "ssb_search_tb",
