@@ -119,9 +119,14 @@ $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) &: $(VIEWS_STAMP)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(RESULTS)/1_synth.v: $(SYNTH_STAMP) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
+# The netlist that the later stages read is replaced only when synthesis
+# gives a different one, so that a synthesis run again on a changed stamp
+# with the same result leaves the layout's stages as they are
+$(RESULTS)/1_2_yosys.v: $(SYNTH_STAMP) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 	$(ORFS) do-yosys-canonicalize do-yosys
-	cp $(RESULTS)/1_2_yosys.v $@
+
+$(RESULTS)/1_synth.v: $(RESULTS)/1_2_yosys.v
+	cmp -s $< $@ || cp $< $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
