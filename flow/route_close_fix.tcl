@@ -96,7 +96,31 @@ foreach name $antenna_names {
     puts "antenna: $name has [llength $diodes] diodes and no cell driver to split from; left as it is"
     continue
   }
-  # The buffer goes halfway between the driver and the middle of the loads
+  # A net into a macro pin is split beside that pin, so that the buffer
+  # drives a short stub into it: R24 split u_fftmem/net7806 halfway, 300 um
+  # from u_fftmem/u_sram/addr0[2], which then read 1.19 ns against 0.5 ns.
+  # Any other net is split halfway between the driver and the middle of
+  # its loads.
+  set macro_pin ""
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+      break
+    }
+  }
+  if {$macro_pin ne ""} {
+    set box [$macro_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pins {}
+    foreach iterm $loads {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts [format "antenna: %s, driven by %s, with %d diodes, split beside macro pin %s at (%.1f, %.1f)" \
+            $name [$driver getName] [llength $diodes] "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]" $x $y]
+    lappend splits [list $name $pins $diodes $x $y]
+    continue
+  }
   lassign [centre $driver] dx dy
   set lx 0.0
   set ly 0.0
@@ -300,6 +324,32 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+# A macro pin still over its limit once its driver is at the family's
+# largest drive gets a repeater beside it, which leaves the long wire to the
+# repeater's input, held to the design's 1.5 ns. R24: the port-0 address
+# pins of u_fftmem/u_sram face the die's west edge, their drivers lie about
+# 600 um east round the macro, and buf_16 drivers left addr0[3] and addr0[5]
+# at 0.61 and 0.56 ns against 0.5 ns.
+set repeaters 0
+foreach violator [slew_violators] {
+  lassign $violator sink pin slew
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "slew report names macro pin $pin, which the database lacks"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $sink] -load_pins $sink \
+    -location [list $x $y] -buffer_name close_repeater
+  puts [format "slew: %s at %s ns, repeater beside it at (%.1f, %.1f)" $pin $slew $x $y]
+  incr repeaters
+}
+
 # The nets still over the limit go to direct_guides after the global
 # route: one that an earlier incremental global route sent round the
 # sorter's spot is given its pins' box and routed again (R24:
@@ -353,9 +403,9 @@ dict for {name pins} [net_state] {
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 set guided [direct_guides [lsort -unique [concat $rerouted_names $slew_nets]]]
-puts "round $round: $changed cells added or resized ($resized resized), $removed_diodes diodes removed,\
- $rerouted nets routed again, $guided nets given their pins' box, [llength $antenna_names] nets over the\
- antenna ratio before"
+puts "round $round: $changed cells added or resized ($resized resized, $repeaters macro pin repeaters),\
+ $removed_diodes diodes removed, $rerouted nets routed again, $guided nets given their pins' box,\
+ [llength $antenna_names] nets over the antenna ratio before"
 write_db $::env(CLOSE_OUT)
 
 # The first figure counts every change that needs the router
