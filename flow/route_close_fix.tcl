@@ -324,30 +324,38 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-# A macro pin still over its limit once its driver is at the family's
-# largest drive gets a repeater beside it, which leaves the long wire to the
-# repeater's input, held to the design's 1.5 ns. R24: the port-0 address
-# pins of u_fftmem/u_sram face the die's west edge, their drivers lie about
-# 600 um east round the macro, and buf_16 drivers left addr0[3] and addr0[5]
-# at 0.61 and 0.56 ns against 0.5 ns.
+# An SRAM address or mask pin over 90% of the run-time views' 0.5 ns once
+# the drivers are sized (the margin of the design's limit above) gets a
+# repeater beside it, which leaves the long wire to the repeater's input,
+# held to the design's 1.5 ns. R24: the port-0 address pins of
+# u_fftmem/u_sram face the die's west edge and their drivers lie about 600
+# um east round the macro; buf_16 drivers left addr0[3] and addr0[5] at
+# 0.61 and 0.56 ns against 0.5 ns in sign-off, where this session had read
+# 0.59 and 0.51 ns.
+set sram_slew_limit [expr {0.9 * 0.5}]
 set repeaters 0
-foreach violator [slew_violators] {
-  lassign $violator sink pin slew
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach sram [get_cells -hierarchical u_*/u_sram] {
+  set inst [sta::sta_to_db_inst $sram]
+  foreach pattern {addr0[*] addr1[*] wmask0[*]} {
+    foreach pin [get_pins -quiet [get_full_name $sram]/$pattern] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $sram_slew_limit} {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+      if {$iterm eq "NULL"} {
+        error "SRAM pin $pin_name is not in the database"
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list $x $y] -buffer_name close_repeater
+      puts [format "slew: %s at %.3f ns, repeater beside it at (%.1f, %.1f)" $pin_name $slew $x $y]
+      incr repeaters
+    }
   }
-  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-  if {$iterm eq "NULL"} {
-    error "slew report names macro pin $pin, which the database lacks"
-  }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $sink] -load_pins $sink \
-    -location [list $x $y] -buffer_name close_repeater
-  puts [format "slew: %s at %s ns, repeater beside it at (%.1f, %.1f)" $pin $slew $x $y]
-  incr repeaters
 }
 
 # The nets still over the limit go to direct_guides after the global
