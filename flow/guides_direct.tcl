@@ -13,18 +13,26 @@
 # a register output that no larger cell could drive (2.38 ns against the
 # limit of 1.5 ns after the closing stage).
 #
-# A net whose new guides, or whose wires where it has them, exceed twice
-# its pins' half-perimeter plus 100 um (the mark of eco_wires.tcl) is given
-# guides over its pins' bounding box, one global-route cell wider on each
-# side, on every layer from li1 to the top routing layer, and loses its
-# wires. The detailed router, which sees the real tracks rather than the
-# global router's estimate of them, then routes it inside that box. A probe
-# on R24's route repair result gave four such nets these guides and routed
-# them in one router call of 19 minutes at 4 threads, to 399, 392, 574 and
-# 425 um of wire (from 2,757, 2,646, 2,330 and 2,666 um), with no marker and
-# no net over the antenna ratio left.
+# A net whose pins span at most 600 um of half-perimeter and whose new
+# guides, or wires where it has them, exceed three times that plus 100 um
+# is given guides over its pins' bounding box, one global-route cell wider
+# on each side, on every layer from li1 to the top routing layer, and loses
+# its wires. The detailed router, which sees the real tracks rather than
+# the global router's estimate of them, then routes it inside that box. A
+# probe on R24's route repair result gave four such nets these guides and
+# routed them in one router call of 19 minutes at 4 threads, to 399, 392,
+# 574 and 425 um of wire (from 2,757, 2,646, 2,330 and 2,666 um), with no
+# marker and no net over the antenna ratio left. With the first bound,
+# twice the half-perimeter plus 100 um and no bound on the span, R25's first
+# route repair round gave 51 nets their box, trees 1.6 mm wide among them,
+# and its router stood at 3,299 markers after ten rounds where R24's had
+# 312; the bounds above take 22 of those nets.
 #
 # Needs eco_wires.tcl (net_hpwl, net_guide_length, guide_cell_size).
+
+# Nets whose pins span more than this (um of half-perimeter) keep their
+# guides
+set ::direct_guides_span 600
 
 proc direct_guides {names} {
   set block [ord::get_db_block]
@@ -57,7 +65,7 @@ proc direct_guides {names} {
       set length [net_guide_length $net $gcell]
       set kind   guides
     }
-    if {$length <= 2 * $hpwl + 100 * $dbu} {
+    if {$hpwl > $::direct_guides_span * $dbu || $length <= 3 * $hpwl + 100 * $dbu} {
       continue
     }
     set boxes {}
@@ -106,7 +114,7 @@ proc direct_guides {names} {
     lappend given [format "%s (%.0f um of %s for %.0f um)" $name \
                      [expr {$length / double($dbu)}] $kind [expr {$hpwl / double($dbu)}]]
   }
-  puts "direct guides: [llength $given] of $checked nets over twice their half-perimeter plus 100 um\
+  puts "direct guides: [llength $given] of $checked nets over three times their half-perimeter plus 100 um\
  given their pins' box[expr {[llength $given] ? ": [join $given {, }]" : ""}]"
   return [llength $given]
 }
