@@ -279,9 +279,9 @@ RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patc
                                                            renumbered registers, held to the new netlist
                                                            by simulation of every cone end (d2e5e5a).
 RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    R23 ECO 2 sign-off: SIGNOFF FAIL,  open
-                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical);
-                fF and 2.075 ns, and the new register      extraction does not name; new and changed     repair after routing not yet run
-                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and   (R24 ECO 2)
+                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical); the
+                fF and 2.075 ns, and the new register      extraction does not name; new and changed     ECO stage has not run since
+                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and
                 fF against 163 fF (R22 sign-off). R23: 63  repair then acted (10 resized, 8 buffers).
                 pins over the slew limit (3.414 ns at      Second cause (R23): nets routed 5 to 13 times
                 eco2_cell_30/B), 8 over capacitance        their half-perimeter (net9800: 194 um of
@@ -289,14 +289,18 @@ RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spe
                 on the STATUS read path.                   never read, since it repaired before routing
                                                            only. The stage now extracts its routed
                                                            database at both corners and repairs the
-                                                           ECO's nets on that extraction, freeing base
-                                                           nets with new pins that break a limit, in up
-                                                           to two rounds with a route after each
+                                                           ECO's nets on that extraction, in up to two
+                                                           rounds with a route after each
                                                            (eco_route_repair.tcl, fa00310), and measures
                                                            the ECO's nets after its global route and
-                                                           each router call (eco_wires.tcl). A probe of
-                                                           ECO 2's patch on R24's global route found no
-                                                           detour in the guides.
+                                                           each router call (eco_wires.tcl; the
+                                                           measurement stopped on every routed net until
+                                                           a3dbd24). A probe of ECO 2's patch on R24's
+                                                           global-route database found no detour in the
+                                                           guides; on a routed database the incremental
+                                                           global route makes such detours (RV-30), and
+                                                           the ECO stage's sessions give those nets box
+                                                           guides (57f75ab).
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
@@ -321,9 +325,36 @@ RV-28  serious  hresetn falling inside the setup window of hresetn clears the re
                 its hclk register can leave a runt on the  and it is released on hclk as AHB-Lite        synthesized netlist): fails on
                 engine side's reset and replay the last    releases HRESETn.                             f52cfc1 with reg_strobe unknown,
                 register access.                                                                         passes on 39d4db1
-RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage sizes the drivers of SRAM   check-sram-slew on run R24         open
-                ns against the 0.5 ns that the waiver      pins over the run-time views' 0.5 ns.
-                promises; the closing stage skipped pins   check-sram-slew holds 0.5 ns at three
-                with a limit under 1 ns and sign-off holds corners, since the timer takes no pin in
-                1.5 ns.                                    set_max_transition.
+RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage sizes the drivers of SRAM   check-sram-slew: failed on R24 (ss open
+                ns against the 0.5 ns that the waiver      pins over the run-time views' 0.5 ns, splits  and tt); probe of the new closing
+                promises; the closing stage skipped pins   an antenna net into a macro pin beside the    session on R24's second round:
+                with a limit under 1 ns and sign-off holds pin (208ea53), and puts a buf_4 repeater      four repeaters, one split beside
+                1.5 ns. R24: u_fftmem/u_sram/addr0[2] at   beside each SRAM address or mask pin still    the pin; not yet run in a stage
+                1.194 ns after the closing stage split its over 0.45 ns (6d9558f). check-sram-slew holds
+                antenna net 300 um from the pin, addr0[3]  0.5 ns at three corners, since the timer
+                and addr0[5] at 0.61 and 0.56 ns behind    takes no pin in set_max_transition.
+                buf_16 drivers about 600 um away round the
+                macro.
+RV-30  serious  After detailed routing, the incremental    A net that an incremental global route on a   R25 (route repair and later stages open
+                global route sends nets that must cross    routed database makes longer than twice its   of R24's detailed route with the
+                the sorter's full spot the long way round, pins' half-perimeter plus 100 um, or that the fix): round 1 gave 51 of 1,111
+                and the router follows: R24's route repair closing stage finds over the slew limit with  nets their box; stages still
+                left five nets 4.7 to 8.4 times their      such wires, gets guides over its pins' box on running
+                pins' half-perimeter (u_sort/net9474:      every layer and loses its wires
+                2,646 um of wire for 365 um, via the       (guides_direct.tcl, 57f75ab): route repair,
+                core's bottom and east edges), and its     closing and the ECO stage's sessions. Probe
+                closing stage                              on R24's route repair result: four such nets
+                u_comb/g_engine[2].rotated_q[4] at 2.38 ns routed to 392 to 574 um in one router call,
+                against 1.5 ns, driven by the largest flop no marker.
+                of its family.
+RV-31  serious  design.json declared hresetn a synchronous design.json declares hresetn asynchronous     signoff --only design passes at    open
+                reset after cf056df gave its hclk register (f3d65bb). Synthesis reads design.json's file f3d65bb; the rtl check has not run
+                an asynchronous clear, so that hresetn     list alone, so the netlist does not change;   since
+                resets registers only asynchronously:      the synthesis stamp now takes the list
+                R24's sign-off failed rtl on sync/hresetn. instead of the whole file, and the netlist is
+                                                           replaced only when synthesis gives a
+                                                           different one (e220e84; an empty-folder
+                                                           check: synthesis ran again on the new stamp
+                                                           in 3.5 minutes, gave the same netlist, and no
+                                                           later stage ran).
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -87,10 +87,10 @@ route repair, closing and ECO stages and no stage up to the router (every
 stamp up to ``droute`` unchanged), and ``make signoff SIGNOFF_FLAGS=--record``
 started at 04:13 in the same build folder with the route repair stage.
 
-Before the route repair stage begins, the clone moves to the commit that
-adds the stage journals and the wire-keeping guide refresh for the base's
-route repair and closing stages (section 4); those change the stamps of
-those two stages only, which had not run.
+5025b66's flow adds the stage journals, the wire-keeping guide refresh of
+the base's route repair and closing stages and the ECO stage's repair after
+routing, and so changes the stamps of the route repair, closing and later
+stages only, none of which had run.
 
 4. Global-route reserve trial
 =============================
@@ -153,30 +153,150 @@ database the global route therefore makes no detour of R23's kind. Whether
 the detailed router or its antenna passes make them is measured in the next
 ECO stage, which reports the ECO's nets after each of its router calls.
 
-6. Route repair, first round
-============================
+6. Route repair
+===============
 
-The route repair stage began its journal (``5_3_eco.journal``) and extracted
-the routed database at both corners; its first repair session then read:
+The route repair stage began at 04:13 on 25 December (journal
+``5_3_eco.journal``), extracted the routed database at both corners and
+ran its first repair; the working session's end then stopped it in its
+first router session. At 05:17 ``make signoff SIGNOFF_FLAGS=--record`` was
+started again in the same build folder from a fresh clone of 9702094,
+whose changes from 5025b66 are documents only (every stamp unchanged). The
+journal passed over the extraction and the first repair, and the stage
+ended at 08:15. Its rounds are given in the following table (the stage's
+own extraction before each round's repair; antenna nets after each route
+of the router session's passes).
+
+======= ========== ========= ========== ======= ============ ===================== ============
+Round   Setup (ns) Hold (ns) Loop       Cells   Nets routed  Antenna nets after    Diodes added
+                             stage (ns) changed again        each route
+======= ========== ========= ========== ======= ============ ===================== ============
+1       -0.500     0.023     0.769      371     1,145 (702   66, 10, 3, 2, 1, 0    401
+                                                neighbours)
+2       -0.616     0.053     1.126      62      215 (162)    6, 1, 1, 0            26
+3       -0.763     0.056     1.210      19      58 (38)      1, 0                  1
+4       +0.076     0.056     1.576      report  -            -                     -
+======= ========== ========= ========== ======= ============ ===================== ============
+
+The stage changed 452 cells apart from its diodes, kept the wires of 1,334
+to 1,399 nets with a diode in each round (RV-19), and ended with no net
+over the antenna ratio and no DRT-1231 restart. R23's rounds read -0.379,
+-0.022, +0.044 and +0.084 ns. In R24 the worst setup slack fell from round
+to round while the total fell from -35.33 ns (round 2) to -2.39 ns (round
+3): each round's worst path ran through a net that the round before had
+routed again and that had come out several times longer than its pins'
+span (section 8).
+
+7. Closing stage
+================
+
+The closing stage ran from 08:15 to 08:54 at 10 threads, given in the
+following table.
+
+======= ========================================================= ===================== ===============
+Round   Change                                                    Antenna nets after    Setup / hold
+                                                                  each route            (ns) before
+======= ========================================================= ===================== ===============
+1       9 drivers sized up for slew in 11 steps (three SRAM       5, 4, 1, 1            +0.076 / 0.056
+        address drivers and two long-wire buffers to buf_16)
+2       ``u_fftmem/net7806`` (SRAM address, 428 um, 34 diodes)    2, 1, 0               +0.077 / 0.056
+        split; 1 SRAM address driver sized up
+======= ========================================================= ===================== ===============
+
+Its checks read setup +0.077 ns, hold 0.056 ns, no TNS and no net over
+the antenna ratio on its own extraction, and these pins over their slew
+limits:
 
 .. code-block:: text
 
-   guides: 1334 nets with a diode routed again globally, 1334 detailed wires kept
-   round 1: setup -0.500 ns, hold 0.023 ns, loop stage 0.769 ns
-   round 1: 702 nets of neighbouring cells routed again
-   round 1: 371 cells added or resized, 1145 nets routed again
+   u_comb/_12367_/A                        1.50    2.38   -0.88 (VIOLATED)
+   u_fftmem/u_sram/addr0[2]                0.50    1.19   -0.69 (VIOLATED)
+   u_comb/g_engine[2].rotated_q[4]$_DFF_P_/Q    1.50    1.97   -0.47 (VIOLATED)
+   u_fftmem/u_sram/addr0[3]                0.50    0.61   -0.11 (VIOLATED)
+   u_fftmem/u_sram/addr0[5]                0.50    0.56   -0.06 (VIOLATED)
 
-R23's first round read setup -0.379 ns, hold 0.036 ns and a loop stage of
-0.976 ns, and changed 293 cells. With the wires kept, the 1,334 nets with a
-diode keep their routes, and the router session routes the 1,145 nets that
-the round changed or released. That router session was running at 04:20
-on 25 December, when this record was last written.
+(the loads of ``u_comb/g_engine[2].rotated_q[4]`` and the diodes on it
+read 2.38 ns, the driver's own pin 1.97 ns). The stage has no means for
+either: the register is already the largest flop of its family, and the
+split that it put into the SRAM address net gave that pin 1.19 ns where it
+read 0.68 ns before.
 
-7. Not run yet
-==============
+8. Detours of nets routed again
+===============================
 
-The working session's end stops the route repair stage in its first router
-session; its journal keeps the extraction and the first repair, and the
-next ``make signoff`` in the same build folder goes on from there. The
-rest of route repair, the closing stage, fill, the base's sign-off and own
-checks, and both ECO stages have not run.
+Every signal net of the route repair stage's result was measured against
+its pins' half-perimeter (``eco_wires.tcl``, after the fix of a3dbd24). 176
+of 71,974 nets have guides or wires over twice the half-perimeter plus 100
+um, against 154 of 71,881 in the detailed-route stage's result, where the
+worst stand at 3.9 times (scan-enable leaves and wide trees). The worst
+after route repair are nets that the stage routed again:
+
+=================================== ==== ========== =========== ==========
+Net                                 Pins HPWL (um)  Guides (um) Wire (um)
+=================================== ==== ========== =========== ==========
+``u_met1/net7653``                  14   315.2      2,684.1     2,666.2
+``u_sort/net9474``                  4    365.5      2,663.4     2,645.9
+``u_comb/g_engine[2].rotated_q[4]`` 8    383.1      2,794.5     2,756.5
+``net9513``                         4    497.3      2,346.0     2,329.6
+``u_comb/net7661``                  32   511.6      2,090.7     1,965.4
+=================================== ==== ========== =========== ==========
+
+The detailed wires follow the guides within 7%, so the detour is the
+incremental global route's. The guides of ``u_sort/net9474``, whose pins lie
+between x = 1,477 and 1,811 um at y = 607 to 636 um, run south to the
+core's bottom edge (y = 21 um), east along it to x = 2,360 um, and back up
+and west: the incremental router finds no capacity across the sorter's spot,
+which the first global route filled to its limit, and takes the way round.
+Two of these nets (``net9513`` and ``u_sort/net9474``) are the outputs of
+long-wire buffers that route repair itself put in for slew, so that repair
+and the detour feed each other. The ECO 2 probe of section 5 ran on the
+global-route database, before any detailed wire existed, and so did not
+see this; R23's ECO 2 detours (RV-23) fit it.
+
+9. Sign-off of the base
+=======================
+
+Fill and the GDS followed at 08:55, and the base's sign-off ran from 08:55 to 09:35
+(signoff 1.6d):
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 2413 s
+           fail sync/hresetn: the design's JSON says "sync": true, but hresetn resets registers only asynchronously
+   FAIL  electrical   13 of 19 items passed, 906 s
+           fail slew/func/ss_100C_1v60: 8 pins over; worst u_comb/_12367_/A 2.389 ns (at most 1.5), u_comb/_12440_/A 2.389 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_comb/g_engine[2].rotated_q[4]$_DFF_P_/Q 455.3 fF (at most 341.5)
+           fail slew/func/tt_025C_1v80: 6 pins over; worst u_comb/_12367_/A 1.506 ns (at most 1.5), u_comb/_12440_/A 1.506 ns (at most 1.5)
+   figures: bench_pss_cycles=14237 synth_cells=70256 ... wire_length_um=3.4899e+06 power_mw=115.33 period_ns=13.333 setup_slack_ns=0.07538 hold_slack_ns=0.057225
+   SIGNOFF FAIL ssb_search (not signed off): 27 passed; failed: rtl, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+(the shift mode repeats the func mode's electrical misses). Every other
+check passed, slack among them (setup +0.075 ns, hold +0.057 ns), as did
+antenna, DRC, LVS, routing and IR. The two failures:
+
+- electrical: the detoured net of section 8, ``u_comb/g_engine[2].rotated_q[4]``,
+  whose 2,757 um of wire load the largest flop of its family with 455 fF.
+  Mended for the next layout by guides over the pins' box (RV-30, 57f75ab).
+- rtl: cf056df gave hresetn's register on hclk an asynchronous clear
+  (RV-28), so that hresetn now resets registers only asynchronously, and
+  design.json still declared it a synchronous reset. Mended in f3d65bb,
+  which changes no netlist (synthesis reads design.json's file list alone).
+
+Of the own checks, check-sram-slew failed (``u_fftmem/u_sram/addr0[2]`` at
+1.194 ns, ``addr0[3]`` 0.61 ns and ``addr0[5]`` 0.56 ns at ss; 0.725 ns at
+tt; every pin within 0.5 ns at ff), and scan, four-state, cells,
+utilization (44.17%), outline, clock (3.072 ns insertion, 0.449 ns skew)
+and check-eco passed. The SRAM pins are mended for the next layout in the
+closing stage (208ea53): an antenna split into a macro pin goes beside the
+pin, and a macro pin still over its limit behind the largest driver gets a
+repeater beside it. The sign-off wrote its figures into the run's clone only;
+the repository's ``runs/signoff.csv`` keeps R23's signed-off rows.
+
+The routed layout is ``r24_routed.png`` (SRAMs in blue; ``u_fftmem``'s is
+the one on the west edge, whose port-0 pins face the edge).
+
+The ECO stages did not start: the run was stopped once the base's verdict
+was written, because the ECO stage's wire measurement stopped on every
+routed net (``eco_wires.tcl``, mended in a3dbd24) and the base had failed.
+R24 ends here; its route repair and later stages run again as R25 with the
+mends (``runs/r25_direct_guides.rst``).

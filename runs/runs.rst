@@ -41,5 +41,6 @@ R20a  3055f7e    sign-off         -0.091     -0.4       0.055     0          2  
 R21   1713a93    sign-off         0.083      0.0        0.051     0          0     669,576      r21_release_pass
 R22   976b587    sign-off         0.087      0.0        0.053     0          0     669,576      r22_closing_pass
 R23   676f311    sign-off         0.087      0.0        0.053     0          0     669,576      r23_empty_build
-R24   39d4db1    detailed route   -0.158     -          0.052     0          0     -            r24_mended_sources
+R24   39d4db1    sign-off (FAIL)  0.075      0.0        0.057     0          0     669,065      r24_mended_sources
+R25   57f75ab    route repair     -0.500     -          0.023     -          -     669,065      r25_direct_guides
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
