@@ -67,7 +67,7 @@ GROUTE_STAMP    := $(call stamp,groute,$(STAGE_SOURCES) flow/global_route.tcl)
 ANTENNA_STAMP   := $(call stamp,antenna,$(STAGE_SOURCES) flow/route_antennas.tcl)
 DROUTE_STAMP    := $(call stamp,droute,$(STAGE_SOURCES) flow/detail_route.tcl,$(ROUTE_CORES))
 ECO_STAMP       := $(call stamp,eco,$(STAGE_SOURCES) flow/route_eco.tcl flow/route_eco_repair.tcl flow/route_session.tcl \
-                     flow/stage_journal.tcl flow/eco_wires.tcl flow/guides_direct.tcl \
+                     flow/stage_journal.tcl flow/eco_wires.tcl \
                      flow/route_eco_check.tcl flow/extract_spef.tcl flow/guides_kept.tcl,$(ROUTE_CORES))
 CLOSE_STAMP     := $(call stamp,close,$(STAGE_SOURCES) flow/route_close.tcl flow/route_close_fix.tcl flow/route_close_check.tcl \
                      flow/stage_journal.tcl flow/eco_wires.tcl flow/guides_direct.tcl \

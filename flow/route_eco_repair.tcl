@@ -6,8 +6,6 @@ set stage_input $::env(REPAIR_IN)
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/guides_kept.tcl
-source flow/eco_wires.tcl
-source flow/guides_direct.tcl
 
 set block [ord::get_db_block]
 
@@ -135,14 +133,12 @@ foreach inst $locked {
 
 # Every net whose pins changed is routed again
 set rerouted 0
-set rerouted_names {}
 dict for {name pins} [net_state] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted_names $name
     incr rerouted
   }
 }
@@ -188,9 +184,14 @@ foreach inst $changed_insts {
 }
 puts "round $::env(REPAIR_ROUND): $released nets of neighbouring cells routed again"
 puts "round $::env(REPAIR_ROUND): $changed cells added or resized, $rerouted nets routed again"
+
+# The nets keep the global router's guides, detours round the sorter's spot
+# included (RV-30). Guides over the pins' box for the detoured nets
+# (guides_direct.tcl) slowed this stage's router too much: R25's first call
+# with 51 such nets stood at 3,299 markers after ten rounds, and a probe
+# with the 22 nets of the closer bounds at 1,259 after seven, where R24's
+# call without them had 435. The closing stage gives the box to the few
+# nets still over the slew limit then.
 global_route -end_incremental -allow_congestion -congestion_iterations 10
-# Nets that the incremental global route sent the long way round get
-# their pins' box as guides (guides_direct.tcl)
-direct_guides $rerouted_names
 write_db $::env(REPAIR_OUT)
 result $changed $rerouted
