@@ -335,18 +335,19 @@ RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage siz
                 and addr0[5] at 0.61 and 0.56 ns behind    takes no pin in set_max_transition.
                 buf_16 drivers about 600 um away round the
                 macro.
-RV-30  serious  After detailed routing, the incremental    A net that an incremental global route on a   R25 (route repair and later stages open
-                global route sends nets that must cross    routed database makes longer than twice its   of R24's detailed route with the
-                the sorter's full spot the long way round, pins' half-perimeter plus 100 um, or that the fix): round 1 gave 51 of 1,111
-                and the router follows: R24's route repair closing stage finds over the slew limit with  nets their box; stages still
-                left five nets 4.7 to 8.4 times their      such wires, gets guides over its pins' box on running
-                pins' half-perimeter (u_sort/net9474:      every layer and loses its wires
-                2,646 um of wire for 365 um, via the       (guides_direct.tcl, 57f75ab): route repair,
-                core's bottom and east edges), and its     closing and the ECO stage's sessions. Probe
-                closing stage                              on R24's route repair result: four such nets
-                u_comb/g_engine[2].rotated_q[4] at 2.38 ns routed to 392 to 574 um in one router call,
-                against 1.5 ns, driven by the largest flop no marker.
-                of its family.
+RV-30  serious  After detailed routing, the incremental    The closing stage and the ECO stage's         Probe on R24's route repair        open
+                global route sends nets that must cross    sessions give a net whose pins span at most   result: four such nets routed to
+                the sorter's full spot the long way round, 600 um and whose new guides, or wires, exceed 392 to 574 um in one router call,
+                and the router follows: R24's route repair three times its half-perimeter plus 100 um    no marker. R25 (boxes in route
+                left five nets 4.7 to 8.4 times their      guides over its pins' box on every layer, and repair, looser bound): 51 nets,
+                pins' half-perimeter (u_sort/net9474:      it loses its wires (guides_direct.tcl,        router at 3,299 markers after ten
+                2,646 um of wire for 365 um, via the       57f75ab, 6c4a76a); the closing stage does so  rounds, stopped; probe with 22
+                core's bottom and east edges), and its     for the nets still over the slew limit and    nets: 1,259 after seven. Closing
+                closing stage                              those it routes again. The route repair stage stage with the boxes not yet run
+                u_comb/g_engine[2].rotated_q[4] at 2.38 ns keeps its guides (0d0647a), because the boxes (R26).
+                against 1.5 ns, driven by the largest flop slowed its router: the spot is full in fact,
+                of its family.                             and the detours are the global router's way
+                                                           round it.
 RV-31  serious  design.json declared hresetn a synchronous design.json declares hresetn asynchronous     signoff --only design passes at    open
                 reset after cf056df gave its hclk register (f3d65bb). Synthesis reads design.json's file f3d65bb; the rtl check has not run
                 an asynchronous clear, so that hresetn     list alone, so the netlist does not change;   since

@@ -14,20 +14,28 @@ in `doc/verification.rst`.
 The sources at this commit are not signed off. Commit cf056df changed the
 RTL to mend three faults that failing tests found (an ABORT lost at the end
 of an AUTO capture, one idle STATUS cycle at the handover to the search, and
-the hresetn register sampling hresetn as data), and a6ff449 changed the
-closing and detailed-route stages. Their layout is run R24
-(`runs/r24_mended_sources.rst`): from an empty build folder on 39d4db1
-through global route (no overflow), then the detailed-route stage, which a
-session's end cut off once and which ran again from the global-route
-database and ended clean after four router calls (6 nets over the antenna
-ratio left for the stages after it). Its route repair stage started on
-5025b66's flow and had finished its extraction and first repair (setup
--0.500 ns before repair, 371 cells changed) when this commit was made; the
-rest of route repair, the closing stage, sign-off and the ECO stages have
-not run. They run with this commit's flow, whose route repair,
-closing and ECO stages differ from R23's (stage journals, wires of nets
-with a diode kept, ECO repair after routing), while the stages up to
-detailed routing are 39d4db1's.
+the hresetn register sampling hresetn as data). Their layout, run R24
+(`runs/r24_mended_sources.rst`), went from an empty build folder through
+detailed route, route repair and the closing stage, and its base gave
+SIGNOFF FAIL with 27 checks passed: electrical, through one net that the
+route repair stage had routed 7 times its pins' span round the sorter's
+congested spot (2.389 ns against 1.5 ns, 455 fF against 341.5 fF), and rtl,
+because design.json still declared hresetn a synchronous reset. Setup
+(+0.075 ns), hold (+0.057 ns), DRC, LVS, antenna and IR passed, and the own
+check check-sram-slew failed on three SRAM address pins (up to 1.194 ns
+against 0.5 ns). The ECO stages did not run on it.
+
+The flow at this commit mends those causes, none of which has run through
+to sign-off yet: the closing and ECO stages give nets that the incremental
+global route sent round the sorter's spot guides over their pins' box
+(57f75ab, 6c4a76a; the route repair stage keeps its guides, 0d0647a),
+design.json declares hresetn asynchronous (f3d65bb), the closing stage puts
+repeaters beside SRAM pins over 0.45 ns (208ea53, 6d9558f), and the ECO
+stage's wire measurement no longer stops on routed nets (a3dbd24). R25
+(`runs/r25_direct_guides.rst`) ran R24's route repair again with the boxes
+and was stopped, since its router did not converge; R26, the route repair
+stage and everything after it on R24's detailed route with this flow, was
+in its route repair stage when this commit was made.
 
 The last layouts signed off are R23's (`runs/r23_empty_build.rst`), of the
 sources of 676f311, before those mends: the base gave SIGNOFF PASS with 29
@@ -36,8 +44,8 @@ ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and electrical. The layout
 figures of this README are R23's unless a row names another run;
 `runs/signoff.csv` holds R23's rows. The bench, coverage and mutant figures
 are of this commit's RTL (`make function`).
-The table gives the targets against the latest measured figures, each
-with its run and commit.
+The table gives the targets against R23's figures, the last signed-off
+layouts, each with its run; R24's base figures are in its record.
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
@@ -95,29 +103,36 @@ Closed, with the run that shows it:
 
 Open:
 
-- The sources at this commit are not signed off: run R24 (base from an
-  empty build folder, then both ECO stages on it) has reached route
-  repair. Hand-off views of these sources do not exist yet, and release
-  1.0 is not made.
-- The SRAM address and mask pins must stay at 0.5 ns (RV-29). The closing
-  stage now sizes their drivers, and `check-sram-slew` holds 0.5 ns at three
-  corners, but sign-off itself holds them only to 1.5 ns because its timer
-  takes no pin in set_max_transition (pending row under electrical, with
-  `tool:`; tried again on 24 December with the machine's OpenSTA 3.1.0,
-  which still stops with STA-0100). R23's base ended with five pins at 0.55
-  to 0.59 ns.
-- ECO 2 was not signed off in R23: SIGNOFF FAIL, 27 passed, on slack (setup
-  -1.109 ns on the STATUS read path to bit 6) and electrical (63 slew pins
-  at up to 3.414 ns, 8 capacitance pins). Its new nets were routed 5 to 13
-  times their pins' half-perimeter (net9800: 194 um of pins, 2,481 um of
-  wire), and the stage repaired only before routing (RV-23). The stage now
-  extracts its routed database and repairs the ECO's nets on it, in up to
-  two rounds (fa00310), and measures its nets after each router call; this
-  has not run on a base yet. A probe of ECO 2's patch on R24's global route
-  found no detour in its guides.
-- The base's route repair and closing stages now keep the wires of the
-  nets with a diode (RV-19), and the route repair stage's antenna passes run
-  one repair iteration each (RV-18), from 38d9415; neither has run yet.
+- The sources at this commit are not signed off. R24's base failed sign-off
+  (electrical through a detoured net, rtl through design.json's hresetn
+  declaration; design review RV-30 and RV-31), and the mends have not run
+  to sign-off: R26 was in its route repair stage at this commit. R25's
+  route repair with guides over the pins' box did not converge in its
+  first router call with 51 nets boxed (RV-30). Hand-off views of these
+  sources do not exist, and release 1.0 is not made.
+- The SRAM address and mask pins must stay at 0.5 ns (RV-29). R24 ended
+  with `u_fftmem/u_sram/addr0[2]` at 1.194 ns after the closing stage split
+  its antenna net 300 um from the pin, and addr0[3] and addr0[5] at 0.61 and
+  0.56 ns behind buf_16 drivers that lie about 600 um away round the macro.
+  The closing stage now splits beside the pin and puts a repeater beside
+  each such pin over 0.45 ns (208ea53, 6d9558f; on R24's second closing
+  round, a probe: four repeaters and one split); not yet run in a stage.
+  Sign-off itself holds them only to 1.5 ns, because its timer takes no pin
+  in set_max_transition (pending row under electrical, with `tool:`; tried
+  again on 24 December with OpenSTA 3.1.0, STA-0100), and `check-sram-slew`
+  holds 0.5 ns at three corners.
+- ECO 2 was not signed off in R23 (SIGNOFF FAIL, 27 passed, on slack and
+  electrical; RV-23). Its detours are of the kind that R24 showed in the
+  base (RV-30); the ECO stage now repairs on its own extraction after
+  routing, gives detoured nets box guides and measures its nets after each
+  router call, and none of this has run on a base. The measurement stopped
+  on every routed net until a3dbd24, so the ECO stages at R24's commits
+  would have stopped after their first route.
+- The base's route repair and closing stages keep the wires of the nets
+  with a diode (RV-19) and run one antenna iteration a pass (RV-18): in
+  R24's route repair 1,334 to 1,399 such nets kept their wires each round
+  and the stage ended with no net over the antenna ratio; the closing stage
+  ended with none.
 - The route repair stage restarts its router on DRT-1231 (RV-17).
 - The detailed-route stage is one OpenROAD session of about four hours
   (R24), so a session's end loses it whole; the stages after it go on from
