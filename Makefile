@@ -178,6 +178,27 @@ $(RESULTS)/5_1_grt.odb: $(ANTENNA_STAMP) $(RESULTS)/5_1_grt_repaired.odb
 $(RESULTS)/5_2_route.odb: $(DROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 	NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
+# The antenna stage, the last before detailed routing, stops when one of its
+# routes ends congested (GRT-0115), so no detailed route starts from a global
+# route with overflow. Shown on a copy of the repaired global route with
+# routing blockages over the sorter's spot (flow/guard_damage.tcl), in a
+# folder of its own; about 15 minutes, outside CI.
+GUARD_DIR := $(FLOW_DIR)/guard_broken
+
+.PHONY: route-guard-broken
+route-guard-broken: $(RESULTS)/5_1_grt_repaired.odb
+	rm -rf $(GUARD_DIR) && mkdir -p $(GUARD_DIR)/results
+	GUARD_INPUT=$< GUARD_OUTPUT=$(GUARD_DIR)/results/5_1_grt_repaired.odb \
+	  $(OPENROAD) flow/guard_damage.tcl > $(GUARD_DIR)/damage.log 2>&1
+	( FLOW_DIR=$(GUARD_DIR) $(OPENROAD) flow/route_antennas.tcl ) > $(GUARD_DIR)/antennas.log 2>&1 && status=0 || status=$$?; \
+	grep -E 'GRT-0115|routes ended with congestion|global route has overflow' $(GUARD_DIR)/antennas.log || true; \
+	if [ $$status -ne 0 ] && grep -q 'the global route has overflow' $(GUARD_DIR)/antennas.log && \
+	   [ ! -e $(GUARD_DIR)/results/5_1_grt.odb ]; then \
+	  echo "PASS route-guard-broken the congested global route stops the antenna stage"; \
+	else \
+	  echo "FAIL route-guard-broken the congested global route is not stopped, see $(GUARD_DIR)/antennas.log"; exit 1; \
+	fi
+
 # The route repair and closing stages go on from their journals after a
 # stop (flow/stage_journal.tcl); the log of the part before is kept
 keep_log = [ ! -s $(1) ] || { echo "==== log kept at $$(date -u +%FT%TZ)"; cat $(1); } >> $(1).earlier

@@ -141,11 +141,14 @@ RV-01  serious  2,773 router markers at the FFT store's    FFT store moved to th
                 north-west corner and the west mouth of    widened from 129 to 163 um, sparser met4      router marker; routing, drc and
                 gap 2, and 13 edges of global-route        straps (RV-04).                               lvs pass
                 overflow (R13).
-RV-02  serious  The detailed route was capped at eight     The cap is gone. The incremental global route R20: clean after 22 rounds from a  open
-                rounds, so it ended with what was left.    before the detailed router runs without       clean checkout, and after each of
-                                                           -allow_congestion, so overflow stops the      three antenna calls; the overflow
-                                                           stage (GRT-0232) before detailed routing.     stop is not yet seen on a
-                                                                                                         congested route
+RV-02  serious  The detailed route was capped at eight     The cap is gone. The antenna stage, the last  R20: clean after 22 rounds from a  passed
+                rounds, so it ended with what was left.    before detailed routing, stops when one of    clean checkout; route-guard-broken
+                The stage's guard against overflow, its    its routes ends congested (GRT-0115), before  on R24's repaired global route
+                incremental route without                  it writes the database that the detailed      with blockages over the sorter's
+                -allow_congestion, judges the grid only    router reads.                                 spot: the stage stopped after its
+                when a net changed in the stage: a probe                                                 first incremental route
+                on a copy with routing blockages went on
+                into detailed routing.
 RV-03  serious  Antenna repair after detailed route put in Repair at global route with a 50% ratio       R22 sign-off: no antenna net; R21: passed
                 1,160 diodes and left 111 nets (R13).      margin (R15: 1,677 nets before, 2 after);     4 nets
                                                            diode-only passes after each route of the
@@ -358,4 +361,10 @@ RV-31  serious  design.json declared hresetn a synchronous design.json declares 
                                                            check: synthesis ran again on the new stamp
                                                            in 3.5 minutes, gave the same netlist, and no
                                                            later stage ran).
+RV-32  minor    Flow sessions that read their own SPEF     None yet. Those nets go without wire load in  R24: closing stage log; flow slack open
+                find no parasitics for the nets of delay   the flow's timing. Sign-off extracts and      agrees with sign-off's within 1 ps
+                cells that repair put inside a clock       names them itself and reads every net (no     where compared (RV-13)
+                gate's module, whose SPEF names repeat the STA-1650 in the timing logs of R24's
+                module path (STA-1650: 40 nets over the    sign-off).
+                rounds of R24's closing stage).
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -222,6 +222,17 @@ copy of the journal that never compares its key and passes only if the test
 fails; it failed 5 checks at commit d14b36a. The journal has not yet been
 resumed in a run of the flow.
 
+Detailed routing starts only from a global route without overflow. The
+antenna stage, the last before it, stops when one of its routes ends
+congested (the router's GRT-0115), before it writes the database that the
+detailed router reads. ``make route-guard-broken`` (outside CI, about 6
+minutes at 4 threads) puts routing blockages on met2 to met5 over a 300 x
+200 um window of the sorter's crowded spot in a copy of the repaired global
+route (``flow/guard_damage.tcl``) and passes only if the stage then stops
+without a database. On R24's repaired global route it passed: the stage's
+first incremental route ended congested and the stage stopped. The same
+stage's routes on the undamaged database of R24 ended without that warning.
+
 5. Surviving mutants
 ====================
 

@@ -65,8 +65,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "$inserted delay cells on scan links"
 
-# Without -allow_congestion a route left with overflow stops the stage here
-# (GRT-0232), before hours of detailed routing
+# Without -allow_congestion this route stops the stage on overflow
+# (GRT-0232), but it judges the grid only when the delay cells above changed
+# some net. The antenna stage stops on any congested route before it writes
+# the database that this stage reads.
 global_route -end_incremental -congestion_iterations 10
 global_connect
 check_supplies

@@ -71,10 +71,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Detailed routing starts only from a route without overflow. The routes of
+# this stage may end congested (the antenna repair's reroutes among them), and
+# the stage then stops on the router's warning that a route ended with
+# congestion (GRT-0115), before it writes the database. The detailed-route
+# stage's own incremental route judges the grid only when one of its nets
+# changes, so this is the guard (route-guard-broken shows it stop).
+proc stop_on_congestion {messages step} {
+  set congested [regexp -all {GRT-0115} $messages]
+  puts "$step: $congested routes ended with congestion"
+  if {$congested > 0} {
+    error "the global route has overflow after $step; detailed routing does not start from it"
+  }
+}
+
+utl::teeStringBegin
 global_route -start_incremental
 detailed_placement -max_displacement {1200 800}
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/5_1_congestion_repair.rpt
+stop_on_congestion [utl::teeStringEnd] "the incremental route"
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -84,7 +100,9 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 # left by the global route unless it is allowed (GRT-0232, run R09). At a
 # margin of 30% the detailed router's longer met3 runs broke the rule again
 # on 346 nets in R13, so the margin is 50%.
+utl::teeStringBegin
 repair_antennas -iterations 5 -ratio_margin 50 -allow_congestion
+stop_on_congestion [utl::teeStringEnd] "antenna repair"
 
 utl::teeStringBegin
 check_placement -verbose

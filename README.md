@@ -80,8 +80,10 @@ Closed, with the run that shows it:
   on the RTL of f52cfc1 and pass on this one.
 - Global route has no overflow, and the detailed router converges to no
   marker from an empty build folder in about 2 hours at 14 threads (R20,
-  repeated by R23). A global route left with overflow now stops the
-  detailed-route stage (RV-02).
+  repeated by R23). A global route left with overflow stops the antenna
+  stage before detailed routing (RV-02; `make route-guard-broken` passed on
+  a congested copy of R24's global route; no full run has used this stage
+  yet).
 - On the sources before the mends, the base and ECO 1 were signed off in
   R23 with every own check passing, and their hand-off views passed
   `check-handoff`. The route repair stage keeps the clock trunk whole
@@ -197,6 +199,9 @@ checks on its
 database, and lists the three verdicts. `make signoff-base`,
 `make signoff-eco1` and `make signoff-eco2` run one revision each. Each own
 check has a `-broken` target that shows it failing on a damaged input.
+`make route-guard-broken` shows the antenna stage, the last before detailed
+routing, stop on a copy of the global route made congested by routing
+blockages.
 `make handoff HANDOFF_REVISION=base|eco1|eco2` builds a revision's hand-off
 views. The route repair and closing stages run for hours as chains of
 OpenROAD sessions; one that was stopped goes on from its last finished
