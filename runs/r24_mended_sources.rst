@@ -11,8 +11,9 @@ R24: the base of the mended sources, from an empty build folder
 
 R24 lays out the sources of 39d4db1, whose RTL mends the ABORT lost at the
 end of an AUTO capture, the idle STATUS cycle at the handover and the
-hresetn runt (design review RV-26 to RV-28), and whose flow stops detailed
-routing on global-route overflow (RV-02) and has the closing stage size the
+hresetn runt (design review RV-26 to RV-28), whose detailed-route stage
+runs its incremental route without ``-allow_congestion`` (RV-02; that alone
+proved no guard, section 2), and whose flow has the closing stage size the
 drivers of SRAM pins over 0.5 ns (RV-29). It is ``make
 build/flow/final/6_final.gds`` on a fresh clone of 39d4db1 with an empty
 build folder, under ``env -i`` with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, an
@@ -45,7 +46,9 @@ router markers, rounds 1 to 3       101,197, 75,902, 106,639, 83,151,
 =================================== ================ ================
 
 The incremental global route before the router now runs without
-``-allow_congestion`` and passed, so the stage saw no overflow. The picture
+``-allow_congestion`` and passed; with no scan-link delay cell inserted it
+changed no net, and such a route judges no overflow (found later, design
+review RV-02). The picture
 ``r24_global_route.png`` marks in red the 3 edges of the router's
 congestion report, which it writes after its first extra rounds; the final
 route has no overflow on any layer (GRT-0096, total 0).
