@@ -333,7 +333,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # 0.61 and 0.56 ns against 0.5 ns in sign-off, where this session had read
 # 0.59 and 0.51 ns.
 set sram_slew_limit [expr {0.9 * 0.5}]
-set repeaters 0
+set sram_pins {}
 foreach sram [get_cells -hierarchical u_*/u_sram] {
   set inst [sta::sta_to_db_inst $sram]
   foreach pattern {addr0[*] addr1[*] wmask0[*]} {
@@ -348,12 +348,8 @@ foreach sram [get_cells -hierarchical u_*/u_sram] {
         error "SRAM pin $pin_name is not in the database"
       }
       set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list $x $y] -buffer_name close_repeater
-      puts [format "slew: %s at %.3f ns, repeater beside it at (%.1f, %.1f)" $pin_name $slew $x $y]
-      incr repeaters
+      lappend sram_pins [list $pin $pin_name $slew \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
   }
 }
@@ -371,6 +367,19 @@ set slew_nets [lsort -unique $slew_nets]
 set_max_transition 1.5 [current_design]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# insert_buffer stops on EST-0104 (inconsistent parasitics state) with the
+# parasitics read from SPEF (R26), so the repeaters go in on placement
+# estimates, after the pins and nets above were judged on the extraction
+estimate_parasitics -placement
+set repeaters 0
+foreach entry $sram_pins {
+  lassign $entry pin pin_name slew x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list $x $y] -buffer_name close_repeater
+  puts [format "slew: %s at %.3f ns, repeater beside it at (%.1f, %.1f)" $pin_name $slew $x $y]
+  incr repeaters
+}
 
 # ----------------------------------------------------------------------------
 # Legalization and released nets
