@@ -214,9 +214,13 @@ if {[llength $loop_pins] == 0} {
 }
 set_max_delay [expr {[get_property [get_clocks clk] period] - 1.6}] -to $loop_pins
 
+# The base's cells other than the freed ones are held, and no buffer is
+# removed: on R24's base, ECO 1's first round crashed in the unbuffering move
+# (SIGSEGV in Resizer::stitchTrees, from UnbufferMove) on its one endpoint
+# under the loop stage target
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -setup -to $loop_pins
 
