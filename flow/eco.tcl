@@ -116,7 +116,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set input [open $result]
   lassign [read $input] setup hold changed rerouted_nets
   close $input
-  puts "ECO repair round $round: setup $setup ns, hold $hold ns before; $changed cells changed, $rerouted_nets nets routed again"
+  puts "ECO repair round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns before; $changed cells changed, $rerouted_nets nets routed again"
   if {$rerouted_nets == 0} {
     break
   }
