@@ -12,9 +12,8 @@ GADFLY-SSE SSB search engine: design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and again later from the same documents. Each finding that held is
 listed in the following table with the test or run that covers it. The state
-column says whether that test or run has passed on the current design
-(commit 73965db for the bench runs, runs R15 to R18 for the layout), has
-failed, or has not been run yet (open).
+column says whether that test or run has passed, has failed, or has not
+been run yet (open); the covering column names the run or commit.
 
 ====== ======== ========================================== ============================================= ================================== ==========
 Id     Severity Failing case                               Fix                                           Covered by                         State
@@ -281,29 +280,20 @@ RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patc
                                                            elsewhere with the base's names for
                                                            renumbered registers, held to the new netlist
                                                            by simulation of every cone end (d2e5e5a).
-RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    R23 ECO 2 sign-off: SIGNOFF FAIL,  open
-                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         27 passed (slack, electrical); the
-                fF and 2.075 ns, and the new register      extraction does not name; new and changed     ECO stage has not run since
-                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a), and
-                fF against 163 fF (R22 sign-off). R23: 63  repair then acted (10 resized, 8 buffers).
-                pins over the slew limit (3.414 ns at      Second cause (R23): nets routed 5 to 13 times
-                eco2_cell_30/B), 8 over capacitance        their half-perimeter (net9800: 194 um of
-                (place6545/X 611.5 fF) and setup -1.109 ns pins, 2,481 um of wire), which the stage
-                on the STATUS read path.                   never read, since it repaired before routing
-                                                           only. The stage now extracts its routed
-                                                           database at both corners and repairs the
-                                                           ECO's nets on that extraction, in up to two
-                                                           rounds with a route after each
-                                                           (eco_route_repair.tcl, fa00310), and measures
-                                                           the ECO's nets after its global route and
-                                                           each router call (eco_wires.tcl; the
-                                                           measurement stopped on every routed net until
-                                                           a3dbd24). A probe of ECO 2's patch on R24's
-                                                           global-route database found no detour in the
-                                                           guides; on a routed database the incremental
-                                                           global route makes such detours (RV-30), and
-                                                           the ECO stage's sessions give those nets box
-                                                           guides (57f75ab).
+RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    Probe on R24's base: 29 nets       open
+                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         boxed, router converged (235
+                fF and 2.075 ns, and the new register      extraction does not name; new and changed     markers to none in about 20
+                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a).       rounds). R26 ECO 2 stage: 36 nets
+                fF against 163 fF (R22 sign-off). R23: 63  Second cause (R23): nets routed 5 to 13 times boxed, in its first router session
+                pins over the slew limit (3.414 ns at      their half-perimeter, which the stage never   at this record; not yet signed off
+                eco2_cell_30/B), 8 over capacitance        read. The stage now extracts its routed
+                (place6545/X 611.5 fF) and setup -1.109 ns database at both corners and repairs the
+                on the STATUS read path.                   ECO's nets on that extraction
+                                                           (eco_route_repair.tcl, fa00310; no buffer
+                                                           removal, 035b0e4), measures the ECO's nets
+                                                           after each router call (eco_wires.tcl,
+                                                           a3dbd24), and gives detoured nets guides over
+                                                           their pins' box (57f75ab).
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
@@ -328,43 +318,47 @@ RV-28  serious  hresetn falling inside the setup window of hresetn clears the re
                 its hclk register can leave a runt on the  and it is released on hclk as AHB-Lite        synthesized netlist): fails on
                 engine side's reset and replay the last    releases HRESETn.                             f52cfc1 with reg_strobe unknown,
                 register access.                                                                         passes on 39d4db1
-RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage sizes the drivers of SRAM   check-sram-slew: failed on R24 (ss open
-                ns against the 0.5 ns that the waiver      pins over the run-time views' 0.5 ns, splits  and tt); probe of the new closing
-                promises; the closing stage skipped pins   an antenna net into a macro pin beside the    session on R24's second round:
-                with a limit under 1 ns and sign-off holds pin (208ea53), and puts a buf_4 repeater      four repeaters, one split beside
-                1.5 ns. R24: u_fftmem/u_sram/addr0[2] at   beside each SRAM address or mask pin still    the pin; not yet run in a stage
-                1.194 ns after the closing stage split its over 0.45 ns (6d9558f). check-sram-slew holds
-                antenna net 300 um from the pin, addr0[3]  0.5 ns at three corners, since the timer
-                and addr0[5] at 0.61 and 0.56 ns behind    takes no pin in set_max_transition.
-                buf_16 drivers about 600 um away round the
-                macro.
-RV-30  serious  After detailed routing, the incremental    The closing stage and the ECO stage's         Probe on R24's route repair        open
-                global route sends nets that must cross    sessions give a net whose pins span at most   result: four such nets routed to
-                the sorter's full spot the long way round, 600 um and whose new guides, or wires, exceed 392 to 574 um in one router call,
-                and the router follows: R24's route repair three times its half-perimeter plus 100 um    no marker. R25 (boxes in route
-                left five nets 4.7 to 8.4 times their      guides over its pins' box on every layer, and repair, looser bound): 51 nets,
-                pins' half-perimeter (u_sort/net9474:      it loses its wires (guides_direct.tcl,        router at 3,299 markers after ten
-                2,646 um of wire for 365 um, via the       57f75ab, 6c4a76a); the closing stage does so  rounds, stopped; probe with 22
-                core's bottom and east edges), and its     for the nets still over the slew limit and    nets: 1,259 after seven. Closing
-                closing stage                              those it routes again. The route repair stage stage with the boxes not yet run
-                u_comb/g_engine[2].rotated_q[4] at 2.38 ns keeps its guides (0d0647a), because the boxes (R26).
-                against 1.5 ns, driven by the largest flop slowed its router: the spot is full in fact,
-                of its family.                             and the detours are the global router's way
-                                                           round it.
-RV-31  serious  design.json declared hresetn a synchronous design.json declares hresetn asynchronous     signoff --only design passes at    open
-                reset after cf056df gave its hclk register (f3d65bb). Synthesis reads design.json's file f3d65bb; the rtl check has not run
-                an asynchronous clear, so that hresetn     list alone, so the netlist does not change;   since
-                resets registers only asynchronously:      the synthesis stamp now takes the list
+RV-29  minor    Five SRAM address pins end at 0.55 to 0.59 The closing stage sizes the drivers of SRAM   R26 closing stage: repeaters       passed
+                ns against the 0.5 ns that the waiver      pins over the run-time views' 0.5 ns, splits  beside addr0[1], [2], [3], [5] and
+                promises; the closing stage skipped pins   an antenna net into a macro pin beside the    [7] of u_fftmem's SRAM;
+                with a limit under 1 ns and sign-off holds pin (208ea53), and puts a buf_4 repeater      check-sram-slew on R26's base:
+                1.5 ns. R24: u_fftmem/u_sram/addr0[2] at   beside each SRAM address or mask pin still    worst 0.438 ns at ss
+                1.194 ns after the closing stage split its over 0.45 ns (6d9558f), on placement          (u_met2/u_sram/addr1[7]), passed;
+                antenna net 300 um from the pin, addr0[3]  estimates, since insert_buffer stopped on     sign-off electrical: no pin of the
+                and addr0[5] at 0.61 and 0.56 ns behind    EST-0104 with the SPEF's parasitics           design over 0.438 ns
+                buf_16 drivers about 600 um away round the (c97bb7f). check-sram-slew holds 0.5 ns at
+                macro.                                     three corners, since the timer takes no pin
+                                                           in set_max_transition.
+RV-30  serious  After detailed routing, the incremental    The closing stage and the ECO stage's         R26 closing stage: rotated_q[4],   passed
+                global route sends nets that must cross    sessions give a net whose pins span at most   u_met1/net7653 and u_sort/net9474
+                the sorter's full spot the long way round, 600 um and whose new guides, or wires, exceed boxed, router converged in about
+                and the router follows: R24's route repair three times its half-perimeter plus 100 um    ten rounds, then no pin over 1.35
+                left five nets 4.7 to 8.4 times their      guides over its pins' box on every layer, and ns; R26 base sign-off: electrical
+                pins' half-perimeter (u_sort/net9474:      it loses its wires (guides_direct.tcl,        passed
+                2,646 um of wire for 365 um, via the       57f75ab, 6c4a76a); the closing stage does so
+                core's bottom and east edges), and its     for the nets still over the slew limit and
+                closing stage                              those it routes again. The route repair stage
+                u_comb/g_engine[2].rotated_q[4] at 2.38 ns keeps its guides (0d0647a), because the boxes
+                against 1.5 ns, driven by the largest flop slowed its router (R25).
+                of its family.
+RV-31  serious  design.json declared hresetn a synchronous design.json declares hresetn asynchronous     R26 base sign-off: rtl passed (7   passed
+                reset after cf056df gave its hclk register (f3d65bb). Synthesis reads design.json's file of 7); synthesis ran again on the
+                an asynchronous clear, so that hresetn     list alone, so the netlist does not change;   new stamp and gave the same
+                resets registers only asynchronously:      the synthesis stamp now takes the list        netlist
                 R24's sign-off failed rtl on sync/hresetn. instead of the whole file, and the netlist is
                                                            replaced only when synthesis gives a
-                                                           different one (e220e84; an empty-folder
-                                                           check: synthesis ran again on the new stamp
-                                                           in 3.5 minutes, gave the same netlist, and no
-                                                           later stage ran).
-RV-32  minor    Flow sessions that read their own SPEF     None yet. Those nets go without wire load in  R24: closing stage log; flow slack open
-                find no parasitics for the nets of delay   the flow's timing. Sign-off extracts and      agrees with sign-off's within 1 ps
-                cells that repair put inside a clock       names them itself and reads every net (no     where compared (RV-13)
-                gate's module, whose SPEF names repeat the STA-1650 in the timing logs of R24's
-                module path (STA-1650: 40 nets over the    sign-off).
-                rounds of R24's closing stage).
+                                                           different one (e220e84).
+RV-32  minor    Flow sessions and own checks that read a   None yet. Those nets go without wire load in  R24 and R26: closing stage logs;   open
+                SPEF into OpenROAD find no parasitics for  the flow's and own checks' timing. Sign-off   flow slack agrees with sign-off's
+                the nets of delay cells that repair put    reads every net (no STA-1650 in the timing    within 1 ps where compared (RV-13)
+                inside a clock gate's module, whose SPEF   logs of R24's sign-off).
+                names repeat the module path (STA-1650: 40
+                nets over the rounds of R24's closing
+                stage; check-sram-slew on R26's sign-off
+                extraction too).
+RV-33  serious  The ECO stage's repair after routing       That repair runs with -skip_buffer_removal    Probe of ECO 1 on R24's base:      passed
+                crashed in repair_timing's unbuffering     (035b0e4); the base's held buffers are not    stage to GDS after the fix; R26
+                move (SIGSEGV in Resizer::stitchTrees) on  the ECO's to remove.                          ECO 1 stage: to GDS
+                ECO 1 on R24's base, so neither ECO would
+                have reached its GDS.
 ====== ======== ========================================== ============================================= ================================== ==========

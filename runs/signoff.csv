@@ -1,18 +1,18 @@
 name,figure,value
 ssb_search,bench_pss_cycles,14237
-ssb_search,cell_area_um2,823236
+ssb_search,cell_area_um2,818509
 ssb_search,core_area_um2,3.69707e+06
 ssb_search,die_area_um2,3.77907e+06
 ssb_search,excepted_endpoints,2136
 ssb_search,exceptions,21
-ssb_search,hold_slack_ns,0.052725
+ssb_search,hold_slack_ns,0.059655
 ssb_search,max_delays_ns,10
 ssb_search,period_ns,13.333
-ssb_search,power_mw,115.785
-ssb_search,setup_slack_ns,0.087026
-ssb_search,synth_cells,70046
-ssb_search,timed_endpoints,53339
-ssb_search,wire_length_um,3.49e+06
+ssb_search,power_mw,115.327
+ssb_search,setup_slack_ns,0.073753
+ssb_search,synth_cells,70256
+ssb_search,timed_endpoints,53329
+ssb_search,wire_length_um,3.48299e+06
 ssb_search_eco1,bench_pss_cycles,14237
 ssb_search_eco1,cell_area_um2,823551
 ssb_search_eco1,core_area_um2,3.69707e+06

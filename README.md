@@ -9,68 +9,64 @@ correlation. Firmware drives it over a 32-bit AHB-Lite slave. The behaviour
 is specified in `doc/spec.rst` and `doc/interface.rst`, and its verification
 in `doc/verification.rst`.
 
-![routed layout of run R23, SRAMs in blue, blockages and fill in orange](runs/r23_routed.png)
+![routed layout of run R26, SRAMs in blue, blockages and fill in orange](runs/r26_routed.png)
 
-The sources at this commit are not signed off. Commit cf056df changed the
-RTL to mend three faults that failing tests found (an ABORT lost at the end
-of an AUTO capture, one idle STATUS cycle at the handover to the search, and
-the hresetn register sampling hresetn as data). Their layout, run R24
-(`runs/r24_mended_sources.rst`), went from an empty build folder through
-detailed route, route repair and the closing stage, and its base gave
-SIGNOFF FAIL with 27 checks passed: electrical, through one net that the
-route repair stage had routed 7 times its pins' span round the sorter's
-congested spot (2.389 ns against 1.5 ns, 455 fF against 341.5 fF), and rtl,
-because design.json still declared hresetn a synchronous reset. Setup
-(+0.075 ns), hold (+0.057 ns), DRC, LVS, antenna and IR passed, and the own
-check check-sram-slew failed on three SRAM address pins (up to 1.194 ns
-against 0.5 ns). The ECO stages did not run on it.
+The base is signed off on the mended sources. Run R26
+(`runs/r26_mended_flow.rst`) took R24's detailed route of the RTL of
+cf056df, which mends an ABORT lost at the end of an AUTO capture, one idle
+STATUS cycle at the handover and the hresetn register sampling hresetn as
+data, through the route repair, closing and finishing stages of 7c15c72
+(the route repair stage ran at 26e31a6, whose sources for it are the
+same), and the base gave SIGNOFF PASS with 29 checks passed, with every own check
+passing (setup +0.074 ns, hold +0.060 ns, SRAM address and mask pins at
+most 0.438 ns at ss). 7c15c72 is a parent of this commit's history; the
+flow at this commit differs from it in the antenna stage's overflow guard
+only, which R27 (`runs/r27_guarded_global_route.rst`) ran from an empty
+build folder to the same database, bit for bit, as R24's.
 
-The flow at this commit mends those causes, none of which has run through
-to sign-off yet: the closing and ECO stages give nets that the incremental
-global route sent round the sorter's spot guides over their pins' box
-(57f75ab, 6c4a76a; the route repair stage keeps its guides, 0d0647a),
-design.json declares hresetn asynchronous (f3d65bb), the closing stage puts
-repeaters beside SRAM pins over 0.45 ns (208ea53, 6d9558f), and the ECO
-stage's wire measurement no longer stops on routed nets (a3dbd24). R25
-(`runs/r25_direct_guides.rst`) ran R24's route repair again with the boxes
-and was stopped, since its router did not converge; R26, the route repair
-stage and everything after it on R24's detailed route with this flow, was
-in its route repair stage when this commit was made.
+The ECO revisions are not yet signed off on this base. R26's ECO stages
+were running when this commit was made: ECO 1's stage ended (135 of 300
+cells) and its sign-off was running, ECO 2's stage was in its first router
+session. The last ECO layouts signed off are R23's (`runs/r23_empty_build.rst`),
+on the base of the sources of 676f311, before the mends: ECO 1 gave SIGNOFF
+PASS with 29 checks passed; ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and
+electrical. Hand-off views of R26's base are not yet built, and release 1.0
+is not made.
 
-The last layouts signed off are R23's (`runs/r23_empty_build.rst`), of the
-sources of 676f311, before those mends: the base gave SIGNOFF PASS with 29
-checks passed and ECO 1 SIGNOFF PASS with 29, with every own check passing;
-ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and electrical. The layout
-figures of this README are R23's unless a row names another run;
-`runs/signoff.csv` holds R23's rows. The bench, coverage and mutant figures
-are of this commit's RTL (`make function`).
-The table gives the targets against R23's figures, the last signed-off
-layouts, each with its run; R24's base figures are in its record.
+The table gives the targets against R26's base and R23's ECO revisions,
+each with its run. `runs/signoff.csv` holds R26's base rows and R23's ECO
+rows. The bench, coverage and mutant figures are of this commit's RTL, which
+is cf056df's (R26 sign-off).
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.087 ns, sign-off extraction | setup +0.087 ns | setup -1.109 ns (STATUS read path) | R23 |
-| Hold | no violation at ff, -40 C | +0.053 ns | +0.053 ns | +0.043 ns | R23 |
-| PSS search time | at most 16,000 cycles | 14,237 cycles | 14,237 cycles | 14,237 cycles | R23 sign-off |
-| Cells | about 36,000 (ceiling 72,000) | 70,054 instances after synthesis | 70,196 synthesized cells of the patched copy | 69,964 synthesized cells of the patched copy | R23 |
-| Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.21% | - | - | R23 |
-| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | R23 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (`make function` on 39d4db1; R23: 27 of 30) | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | R23 sign-off |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | R23 |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.173 ns and 0.511 ns, routed, sign-off extraction | 3.175 ns and 0.512 ns | 3.188 ns and 0.519 ns | R23 |
-| ECO readiness | 1.5 ns of loop stage slack | 1.870, 1.937 and 2.546 ns in engines 0 to 2; free rows 968.4, 960.9 and 960.9 um2 | check-eco passes (1.868, 1.937, 2.545 ns) | check-eco passes (1.833, 1.753, 2.351 ns; engine 2 free rows 923.4 um2) | R23 |
-| Global route | no overflow | 0 edges | - | - | R23 (as R20) |
-| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | R23 |
-| Antenna | no violation | 0 nets | 0 nets | 0 nets | R23 |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner | no miss | 63 slew pins (3.414 ns), 8 capacitance pins (611.5 fF) | R23 |
-| IR drop | at most 3% per rail | 0.494% on VDD, 0.504% on VSS (static, slow corner, 5 mW per SRAM) | 0.504% | 0.504% | R23 sign-off |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.074 ns, sign-off extraction | setup +0.087 ns | setup -1.109 ns (STATUS read path) | base R26, ECOs R23 |
+| Hold | no violation at ff, -40 C | +0.060 ns | +0.053 ns | +0.043 ns | base R26, ECOs R23 |
+| PSS search time | at most 16,000 cycles | 14,237 cycles | 14,237 cycles | 14,237 cycles | base R26, ECOs R23 sign-off |
+| Cells | about 36,000 (ceiling 72,000) | 70,264 instances after synthesis (70,256 cells, 8 macros) | 70,196 synthesized cells of the patched copy | 69,964 synthesized cells of the patched copy | base R26, ECOs R23 |
+| Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.17% | - | - | R26 |
+| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | base R26, ECOs R23 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | base R26, ECOs R23 sign-off |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | base R26, ECOs R23 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.072 ns and 0.449 ns, routed, sign-off extraction | 3.175 ns and 0.512 ns | 3.188 ns and 0.519 ns | base R26, ECOs R23 |
+| ECO readiness | 1.5 ns of loop stage slack | 1.704, 1.631 and 1.954 ns in engines 0 to 2; free rows 965.9, 968.4 and 960.9 um2 | check-eco passes (1.868, 1.937, 2.545 ns) | check-eco passes (1.833, 1.753, 2.351 ns; engine 2 free rows 923.4 um2) | base R26, ECOs R23 |
+| Global route | no overflow | 0 edges | - | - | R24, repeated by R27 |
+| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | base R26, ECOs R23 |
+| Antenna | no violation | 0 nets | 0 nets | 0 nets | base R26, ECOs R23 |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst slew 0.438 ns (an SRAM address pin) | no miss | 63 slew pins (3.414 ns), 8 capacitance pins (611.5 fF) | base R26, ECOs R23 |
+| IR drop | at most 3% per rail | 0.485% on VDD, 0.502% on VSS (static, slow corner, 5 mW per SRAM) | 0.504% | 0.504% | base R26, ECOs R23 sign-off |
 | ECO size | at most 300 cells added, moved or resized | - | 138 by sign-off and by the stage (no diode) | 171 by sign-off, 276 with its 105 diodes by the stage | R23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed (slack, electrical) | R23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed (slack, electrical) | base R26, ECOs R23 |
 
 ## Status
 
 Closed, with the run that shows it:
 
+- The base of the mended sources: SIGNOFF PASS, 29 passed, and every own
+  check passes (R26, 7c15c72). The detoured nets of R24 (RV-30) were
+  routed inside their pins' box by the closing stage, which left no pin
+  over 1.35 ns; five SRAM address pins got a repeater beside them (RV-29);
+  design.json's hresetn declaration passes rtl (RV-31).
 - The RTL is complete at LAGS = 4. Every testbench run passes bit for bit
   against the reference model, coverage is 99.44% of lines and 99.28% of
   branches (`make function` on 39d4db1).
@@ -82,8 +78,8 @@ Closed, with the run that shows it:
   marker from an empty build folder in about 2 hours at 14 threads (R20,
   repeated by R23). A global route left with overflow stops the antenna
   stage before detailed routing (RV-02; `make route-guard-broken` passed on
-  a congested copy of R24's global route; no full run has used this stage
-  yet).
+  a congested copy of R24's global route; R27 ran the guarded stage from
+  an empty build folder with no congested route).
 - On the sources before the mends, the base and ECO 1 were signed off in
   R23 with every own check passing, and their hand-off views passed
   `check-handoff`. The route repair stage keeps the clock trunk whole
@@ -105,31 +101,26 @@ Closed, with the run that shows it:
 
 Open:
 
-- The sources at this commit are not signed off. R24's base failed sign-off
-  (electrical through a detoured net, rtl through design.json's hresetn
-  declaration; design review RV-30 and RV-31), and the mends have not run
-  to sign-off: R26 was in its route repair stage at this commit. R25's
-  route repair with guides over the pins' box did not converge in its
-  first router call with 51 nets boxed (RV-30). Hand-off views of these
-  sources do not exist, and release 1.0 is not made.
-- The SRAM address and mask pins must stay at 0.5 ns (RV-29). R24 ended
-  with `u_fftmem/u_sram/addr0[2]` at 1.194 ns after the closing stage split
-  its antenna net 300 um from the pin, and addr0[3] and addr0[5] at 0.61 and
-  0.56 ns behind buf_16 drivers that lie about 600 um away round the macro.
-  The closing stage now splits beside the pin and puts a repeater beside
-  each such pin over 0.45 ns (208ea53, 6d9558f; on R24's second closing
-  round, a probe: four repeaters and one split); not yet run in a stage.
-  Sign-off itself holds them only to 1.5 ns, because its timer takes no pin
-  in set_max_transition (pending row under electrical, with `tool:`; tried
-  again on 24 December with OpenSTA 3.1.0, STA-0100), and `check-sram-slew`
-  holds 0.5 ns at three corners.
+- The ECO revisions of the mended sources are not signed off: R26's ECO
+  stages were running at this commit (ECO 1 in its sign-off, ECO 2 in its
+  stage's first router session). Hand-off views of R26's base are not
+  built, and release 1.0 is not made; a release needs one `make signoff`
+  run from an empty build folder, whose detailed-route stage alone takes
+  most of a working session.
 - ECO 2 was not signed off in R23 (SIGNOFF FAIL, 27 passed, on slack and
   electrical; RV-23). Its detours are of the kind that R24 showed in the
-  base (RV-30); the ECO stage now repairs on its own extraction after
-  routing, gives detoured nets box guides and measures its nets after each
-  router call, and none of this has run on a base. The measurement stopped
-  on every routed net until a3dbd24, so the ECO stages at R24's commits
-  would have stopped after their first route.
+  base (RV-30). On R24's base, a probe of the ECO stage at 035b0e4 gave 29
+  of ECO 2's nets guides over their pins' box and its router converged
+  (235 markers to none in about 20 rounds); on R26's base the stage gave
+  36 nets such guides. Neither has yet reached sign-off.
+- The SRAM address and mask pins are held to 0.5 ns by check-sram-slew
+  (R26: at most 0.438 ns at ss, RV-29), not by sign-off, whose timer takes
+  no pin in set_max_transition (pending row under electrical, with
+  `tool:`; tried again on 25 December with OpenSTA 3.1.0, STA-0100). R26's
+  sign-off reads no pin of the design above 0.438 ns, those pins included.
+- Flow sessions and own checks that read a SPEF into OpenROAD leave the
+  nets of about five delay cells inside clock-gate modules without
+  parasitics (STA-1650; RV-32). Sign-off reads every net.
 - The base's route repair and closing stages keep the wires of the nets
   with a diode (RV-19) and run one antenna iteration a pass (RV-18): in
   R24's route repair 1,334 to 1,399 such nets kept their wires each round
@@ -141,7 +132,7 @@ Open:
   their journals.
 - The size is about twice the planned 36,000 cells (see below).
 - CI: `.ci/run` on a clean clone passed in about 26 to 28 minutes (last:
-  1,551 s) against the aim of 20; the flow half sets the time (RV-10).
+  1,922 s) against the aim of 20; the flow half sets the time (RV-10).
 
 ## RTL freeze
 
