@@ -230,8 +230,9 @@ minutes at 4 threads) puts routing blockages on met2 to met5 over a 300 x
 200 um window of the sorter's crowded spot in a copy of the repaired global
 route (``flow/guard_damage.tcl``) and passes only if the stage then stops
 without a database. On R24's repaired global route it passed: the stage's
-first incremental route ended congested and the stage stopped. The same
-stage's routes on the undamaged database of R24 ended without that warning.
+first incremental route ended congested and the stage stopped. On the
+undamaged route, R27 ran the guarded stage from an empty build folder: no
+route ended congested, and its database is R24's, bit for bit.
 
 5. Surviving mutants
 ====================
