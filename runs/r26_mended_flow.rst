@@ -191,6 +191,32 @@ of 300 cells, no net given box guides, one of 284 nets over twice its
 half-perimeter plus 100 um, and setup +0.076 ns, hold +0.058 ns before its
 repair round, which changed nothing. ECO 2's stage gave 36 of its 397 nets
 guides over their pins' box and was in its first router session when this
-record was written; ECO 1's sign-off was running. The stages journal their
+record was written.
+
+ECO 1's sign-off (from 16:15) had failed five checks when this record was
+written, its rtl check still running:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed
+           fail undriven: 7 undriven nets and pins not listed under [[allow]] what = "undriven": u_comb._22132_.CLK, u_comb._22132_.SCD, u_comb._22132_.SCE, u_comb._22133_.CLK, u_comb._22133_.SCD and 2 more
+   FAIL  frozen       6 of 7 items passed
+           fail placement: 1 changes: u_comb.place4430 (removed)
+   FAIL  equiv        4 of 6 items passed
+           fail registers: 3 of 10895 registers' next states differ from the synthesised netlist: eco1_net_1, eco1_net_2, u_comb.drain_active
+           fail clocks: 2 of 10895 registers' clocks and edges differ from the synthesised netlist: eco1_net_1, eco1_net_2
+   FAIL  constrained  14 of 19 items passed
+           fail clock/func: 2 register clock pins have no clock: u_comb/_22132_/CLK, u_comb/_22133_/CLK
+   FAIL  gatesim      15 of 24 items passed
+           fail final/test=workload: ... read 200: expected 80d92165 (mask 000031ff), seen 00001000
+   ERROR power        0 of 1 items passed
+
+The patch of the stage added two flip-flops (``u_comb/_22132_`` and
+``_22133_``, whose outputs are ``eco1_net_1`` and ``eco1_net_2``) with
+their clock and scan pins unconnected, and a base buffer
+(``u_comb/place4430``) was removed. In R23, on the sources before the
+mends, ECO 1's patch added no register. The cause in the cone copy
+(``scripts/eco_cones.py``) is not yet found (design review RV-34); ECO 1 is
+not signed off on R26's base. The stages journal their
 sessions, so the next ``make signoff`` in this build folder goes on from
 them.

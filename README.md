@@ -24,10 +24,10 @@ flow at this commit differs from it in the antenna stage's overflow guard
 only, which R27 (`runs/r27_guarded_global_route.rst`) ran from an empty
 build folder to the same database, bit for bit, as R24's.
 
-The ECO revisions are not yet signed off on this base. R26's ECO stages
-were running when this commit was made: ECO 1's stage ended (135 of 300
-cells) and its sign-off was running, ECO 2's stage was in its first router
-session. The last ECO layouts signed off are R23's (`runs/r23_empty_build.rst`),
+The ECO revisions are not signed off on this base. R26's ECO 1 stage ran
+to its GDS (135 of 300 cells), and its sign-off failed: the patch added two
+flip-flops without clock or scan connections (RV-34). ECO 2's stage was in
+its first router session when this commit was made. The last ECO layouts signed off are R23's (`runs/r23_empty_build.rst`),
 on the base of the sources of 676f311, before the mends: ECO 1 gave SIGNOFF
 PASS with 29 checks passed; ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and
 electrical. Hand-off views of R26's base are not yet built, and release 1.0
@@ -101,9 +101,12 @@ Closed, with the run that shows it:
 
 Open:
 
-- The ECO revisions of the mended sources are not signed off: R26's ECO
-  stages were running at this commit (ECO 1 in its sign-off, ECO 2 in its
-  stage's first router session). Hand-off views of R26's base are not
+- The ECO revisions of the mended sources are not signed off. ECO 1's
+  sign-off on R26's base failed structure, frozen, equiv, constrained and
+  gatesim: the stage's patch added two flip-flops with their clock and scan
+  pins unconnected and removed a base buffer (RV-34, cause in the cone copy
+  not yet found). ECO 2's stage was in its first router session at this
+  commit. Hand-off views of R26's base are not
   built, and release 1.0 is not made; a release needs one `make signoff`
   run from an empty build folder, whose detailed-route stage alone takes
   most of a working session.
