@@ -215,8 +215,12 @@ The patch of the stage added two flip-flops (``u_comb/_22132_`` and
 ``_22133_``, whose outputs are ``eco1_net_1`` and ``eco1_net_2``) with
 their clock and scan pins unconnected, and a base buffer
 (``u_comb/place4430``) was removed. In R23, on the sources before the
-mends, ECO 1's patch added no register. The cause in the cone copy
-(``scripts/eco_cones.py``) is not yet found (design review RV-34); ECO 1 is
-not signed off on R26's base. The stages journal their
+mends, ECO 1's patch added no register; the cone copy's report now reads
+2 registers added and 2 removed. ``flow/eco_patch.tcl``'s ``eco_register``
+keeps a register that the base lacks, with its clock pin and neighbours,
+in a list that nothing reads, so a new register is never given its clock,
+scan enable or scan data (design review RV-34). The removed buffer and
+``u_comb.drain_active`` are not yet explained. ECO 1 is not signed off on
+R26's base. The stages journal their
 sessions, so the next ``make signoff`` in this build folder goes on from
 them.
