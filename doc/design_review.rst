@@ -361,14 +361,15 @@ RV-33  serious  The ECO stage's repair after routing       That repair runs with
                 move (SIGSEGV in Resizer::stitchTrees) on  the ECO's to remove.                          ECO 1 stage: to GDS
                 ECO 1 on R24's base, so neither ECO would
                 have reached its GDS.
-RV-34  serious  ECO 1's patch on R26's base (mended        Cause of the open pins: eco_patch.tcl's       R26 ECO 1 sign-off: checks failed  failed
-                sources) adds two flip-flops,              eco_register records a register that the base as listed in the R26 record
-                u_comb/_22132_ and _22133_ (outputs        lacks, with its clock pin and neighbours, in
-                eco1_net_1 and eco1_net_2), with CLK, SCD  ::registers, which nothing reads, so a new
-                and SCE unconnected, and a base buffer     register gets no clock, scan enable or scan
-                u_comb/place4430 is removed; its sign-off  data. In R23, on the sources before the
-                fails structure, frozen, equiv (also       mends, the same patch added no register (the
-                u_comb.drain_active), constrained and      cone copy reports 2 added and 2 removed now).
-                gatesim.                                   The removed buffer and drain_active are not
-                                                           yet explained.
+RV-34  serious  ECO 1's patch on R26's base (mended        Cause of the open pins: the patched copy's    R26 ECO 1 sign-off: checks failed  failed
+                sources) adds two flip-flops,              synthesis gave the two new registers the      as listed in the R26 record
+                u_comb/_22132_ and _22133_ (outputs        anonymous names of two gates of the base
+                eco1_net_1 and eco1_net_2), with CLK, SCD  (u_comb/_22132_ is an a31oi_1 and _22133_ an
+                and SCE unconnected, and a base buffer     o21bai_1 in the base's netlist), and
+                u_comb/place4430 is removed; its sign-off  eco_register, which matches registers by
+                fails structure, frozen, equiv (also       name, replaced those gates by the flip-flops
+                u_comb.drain_active), constrained and      and copied only the pins that the gates had,
+                gatesim.                                   so the stage counted 0 new registers and 4
+                                                           removed. Not yet mended; the removed buffer
+                                                           and drain_active are not yet explained.
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -216,10 +216,13 @@ The patch of the stage added two flip-flops (``u_comb/_22132_`` and
 their clock and scan pins unconnected, and a base buffer
 (``u_comb/place4430``) was removed. In R23, on the sources before the
 mends, ECO 1's patch added no register; the cone copy's report now reads
-2 registers added and 2 removed. ``flow/eco_patch.tcl``'s ``eco_register``
-keeps a register that the base lacks, with its clock pin and neighbours,
-in a list that nothing reads, so a new register is never given its clock,
-scan enable or scan data (design review RV-34). The removed buffer and
+2 registers added and 2 removed. The patched copy's synthesis gave the two
+new registers the anonymous names of two gates of the base
+(``u_comb/_22132_`` is an a31oi_1 and ``_22133_`` an o21bai_1 in the base's
+netlist), and ``eco_register`` in ``flow/eco_patch.tcl``, which matches
+registers by name, replaced those gates by the flip-flops and copied only
+the pins that the gates had: the stage's log reads ``0 new registers, 4
+registers removed`` (design review RV-34). The removed buffer and
 ``u_comb.drain_active`` are not yet explained. ECO 1 is not signed off on
 R26's base. The stages journal their
 sessions, so the next ``make signoff`` in this build folder goes on from

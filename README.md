@@ -104,9 +104,9 @@ Open:
 - The ECO revisions of the mended sources are not signed off. ECO 1's
   sign-off on R26's base failed structure, frozen, equiv, constrained and
   gatesim: the stage's patch added two flip-flops with their clock and scan
-  pins unconnected and removed a base buffer (RV-34: the patch's
-  eco_register never connects a register that the base lacks; the removed
-  buffer is not yet explained). ECO 2's stage was in its first router session at this
+  pins unconnected and removed a base buffer (RV-34: the new registers got
+  the anonymous names of two gates of the base, and the patch, which
+  matches registers by name, replaced those gates; not yet mended). ECO 2's stage was in its first router session at this
   commit. Hand-off views of R26's base are not
   built, and release 1.0 is not made; a release needs one `make signoff`
   run from an empty build folder, whose detailed-route stage alone takes
