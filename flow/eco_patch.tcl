@@ -222,6 +222,17 @@ proc eco_register {name master clock neighbours} {
   set escaped [string map {[ \\[ ] \\]} $name]
   set old [$::block findInst $escaped]
   if {$old ne "NULL"} {
+    # Only a register is replaced: a gate of the same name is another cell
+    set base_master [$old getMaster]
+    set clocked 0
+    foreach pin {CLK CLK_N GATE GATE_N} {
+      if {[$base_master findMTerm $pin] ne "NULL"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      error "eco_register: $name is a [$base_master getName] in the database, not a register"
+    }
     $old rename "${escaped}_replaced"
   }
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $escaped]

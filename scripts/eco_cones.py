@@ -542,6 +542,39 @@ def related_registers(netlist, name, clock, depth=4, fanout=16):
 # Register pairing
 # ----------------------------------------------------------------------------
 
+def number_of(name):
+    return int(name.rsplit("_", 2)[-2])
+
+
+def pair_numbered_registers(base, new, base_leaves, new_leaves):
+    """Registers that synthesis numbered, paired in the order of their numbers.
+
+    Synthesis numbers a module's unnamed cells in the order in which it makes
+    them, so that a change of the module's logic shifts the numbers of
+    registers that did not change, and a register's new number may be another
+    register's base number. Where an instance holds as many numbered registers
+    in both netlists, of the same masters in the same order, they are paired in
+    that order.
+    """
+    def numbered(netlist, leaves):
+        groups = defaultdict(list)
+        for name in leaves:
+            if AUTO_NAME.search(name) and netlist.library.is_register(netlist.cells[name].master):
+                groups[prefix_of(name)].append(name)
+        return {prefix: sorted(names, key=number_of) for prefix, names in groups.items()}
+
+    pairs = {}
+    base_groups = numbered(base, base_leaves)
+    for prefix, new_names in numbered(new, new_leaves).items():
+        base_names = base_groups.get(prefix, [])
+        if new_names == base_names or len(new_names) != len(base_names):
+            continue
+        if any(base.cells[b].master != new.cells[n].master for b, n in zip(base_names, new_names)):
+            continue
+        pairs.update((n, b) for b, n in zip(base_names, new_names) if b != n)
+    return pairs
+
+
 def pair_generated_registers(base, new, base_only, new_only):
     """New names of registers that synthesis numbered afresh, by their inputs."""
     pairs = {}
@@ -752,9 +785,27 @@ def main():
     # Registers by name, and those that synthesis numbered afresh by function
     base_leaves = {name for name, cell in base.cells.items() if base.is_leaf(cell)}
     new_leaves = {name for name, cell in new.cells.items() if new.is_leaf(cell)}
-    renamed = pair_generated_registers(base, new, base_leaves - new_leaves, new_leaves - base_leaves)
+    renamed = pair_numbered_registers(base, new, base_leaves, new_leaves)
+    numbered = len(renamed)
+    base_pool = base_leaves - {renamed.get(name, name) for name in new_leaves}
+    new_pool = {name for name in new_leaves if name not in renamed and name not in base_leaves}
+    renamed.update(pair_generated_registers(base, new, base_pool, new_pool))
     mapped = {renamed.get(name, name) for name in new_leaves}
     added = sorted(name for name in new_leaves if renamed.get(name, name) not in base_leaves)
+
+    # A new register whose name the base or the database gives to another
+    # cell, such as a gate that synthesis numbered alike, takes a name of its
+    # own, in the patch and in the written netlist
+    taken = set(base.cells) | set(final_cells)
+    fresh = {}
+    for name in added:
+        if name in taken:
+            head = prefix_of(name)
+            free = f"{head}{options.prefix}_reg_{re.sub(r'[^A-Za-z0-9_]', '_', name[len(head):]).strip('_')}"
+            if free in taken or free in new.cells:
+                raise ConeError(f"new register {name} and its free name {free} are both taken")
+            fresh[name] = free
+    renamed.update(fresh)
     removed = sorted(base_leaves - mapped)
     replaced = sorted(name for name in new_leaves if name not in added and
                       base.cells[renamed.get(name, name)].master != new.cells[name].master)
@@ -829,7 +880,8 @@ def main():
             neighbours = [peer for peer in peers if peer in related] or peers
             if not neighbours:
                 raise ConeError(f"no register of the database shares the clock of {name}")
-            registers.append(f"eco_register {tcl_word(name)} {master} {clock} "
+            cell_name = renamed.get(name, name)
+            registers.append(f"eco_register {tcl_word(cell_name)} {master} {clock} "
                              f"{{{' '.join(tcl_word(peer) for peer in neighbours)}}}")
             for pin, net in new.inputs_of(cell):
                 if pin == clock:
@@ -839,10 +891,10 @@ def main():
                 peers = [peer for peer in neighbours if pin in base.cells[peer].pins and
                          base_model.shape[base.cells[peer].pins[pin]] == new_model.shape[net]]
                 if peers and not new_model.shape[net].startswith("const:"):
-                    lines.append(f"eco_peer_connect {tcl_word(name)} {pin} "
+                    lines.append(f"eco_peer_connect {tcl_word(cell_name)} {pin} "
                                  f"{{{' '.join(tcl_word(peer) for peer in peers)}}}")
                 else:
-                    lines.append(f"eco_connect {tcl_word(name)} {pin} {patch.reference(net)}")
+                    lines.append(f"eco_connect {tcl_word(cell_name)} {pin} {patch.reference(net)}")
         for kind, name, pin in changed:
             reference = patch.reference(new_ends[(kind, name, pin)])
             if kind == "port":
@@ -886,7 +938,8 @@ def main():
         handle.write(f"registers added       {len(added)}\n")
         handle.write(f"registers removed     {len(removed)}\n")
         handle.write(f"registers replaced    {len(replaced)}\n")
-        handle.write(f"registers renumbered  {len(renamed)}\n")
+        handle.write(f"registers renumbered  {len(renamed) - len(fresh)} ({numbered} in the order of their numbers)\n")
+        handle.write(f"registers renamed     {len(fresh)} (a base cell holds the name)\n")
         handle.write(f"cone ends proved      {len(claims) - len(unproven)} of {len(claims)} with a new shape\n")
         handle.write(f"cone ends changed     {len(changed)}\n")
         handle.write(f"base nets reused      {len(reused)} by proof\n")
@@ -901,7 +954,10 @@ def main():
         for name in replaced:
             handle.write(f"replaced  {name} {base.cells[renamed.get(name, name)].master} -> {new.cells[name].master}\n")
         for new_name, base_name in sorted(renamed.items()):
-            handle.write(f"renamed   {new_name} is {base_name}\n")
+            if new_name in fresh:
+                handle.write(f"named     {new_name} as {base_name}, since the base's {base.cells[new_name].master if new_name in base.cells else final_cells[new_name]} holds its name\n")
+            else:
+                handle.write(f"renamed   {new_name} is {base_name}\n")
         for kind, name, pin in changed:
             handle.write(f"changed   {name}{'/' + pin if pin else ''}\n")
         for master, count in sorted(gate_masters.items()):
@@ -910,7 +966,8 @@ def main():
             for name in rewritten:
                 handle.write(f"module    {name} from the new netlist\n")
     print(f"eco_cones: {len(added)} registers added, {len(removed)} removed, {len(replaced)} replaced, "
-          f"{len(renamed)} renumbered, {len(changed)} cone ends changed, {len(patch.gates)} gates copied")
+          f"{len(renamed) - len(fresh)} renumbered, {len(fresh)} renamed, {len(changed)} cone ends changed, "
+          f"{len(patch.gates)} gates copied")
 
 
 if __name__ == "__main__":
