@@ -29,8 +29,8 @@ gds   = "../flow/final/6_final.gds"
 [frozen]
 start  = "../flow/results/6_0_base.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_comb/_*"]
-reason = "ECO 1 replaces the loop adder and its saturation in each combiner engine, whose gates synthesis names u_comb/_N_; the new gates are added cells (eco1_cell_N) and no register is added."
+except = ["u_comb/_*", "u_comb/place4430"]
+reason = "ECO 1 replaces the loop adder and its saturation in each combiner engine, whose gates synthesis names u_comb/_N_, and with them the placement buffer u_comb/place4430, whose only load in the base is the D input of u_comb/g_engine[1].partial_i[41]; the new gates are added cells (eco1_cell_N) and no register is added."
 
 # ------------------------------------------------------------------------------
 # ECO size
