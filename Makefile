@@ -283,6 +283,24 @@ check-eco-broken:
 
 OWN_CHECKS += eco
 
+# In an ECO's patched copy: the patched RTL against the base RTL, with every
+# difference a register that the ECO stage's cone report names
+ECO_NAME       ?=
+ECO_RTL_CONES  ?= $(FLOW_DIR)/reports/6_0_cones.txt
+command_eco-rtl = $(PYTHON_EXE) scripts/check_eco_rtl.py --top $(DESIGN_NAME) --patches $(ECO_PATCHES_$(ECO_NAME)) \
+	--cones $(ECO_RTL_CONES) --files $(VERILOG_FILES) --work $(CHECK_DIR)/eco-rtl
+
+.PHONY: check-eco-rtl check-eco-rtl-broken
+
+check-eco-rtl:
+	$(command_eco-rtl)
+
+# Passes only if a cone report without its changed registers is refused
+check-eco-rtl-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@grep -v '^changed ' $(ECO_RTL_CONES) > $(BROKEN_DIR)/cones_unchanged.txt
+	@$(call expect_failure,$(BROKEN_DIR)/eco-rtl.log,eco-rtl,differ outside the cone report,$(subst $(ECO_RTL_CONES),$(BROKEN_DIR)/cones_unchanged.txt,$(command_eco-rtl)))
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -301,7 +319,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_LIST  := build/signoff/verdicts.txt
 
 # The own checks that an ECO revision passes on its own database
-ECO_OWN_CHECKS := scan xprop clock eco sram-slew
+ECO_OWN_CHECKS := scan xprop clock eco sram-slew eco-rtl
 
 .PHONY: signoff-base $(ECO_STAGES:%=signoff-%)
 
@@ -342,7 +360,7 @@ $(ECO_STAGES:%=signoff-%): signoff-%: %-route
 	@status=0; checks=PASS; \
 	( cd $(ECO_ROOT)/$*/src && signoff run signoff/ssb_search_$*.toml --out ../signoff -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) ) \
 	  > $(ECO_ROOT)/$*/signoff.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory -C $(ECO_ROOT)/$*/src own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+	$(MAKE) --no-print-directory -C $(ECO_ROOT)/$*/src own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" ECO_NAME=$* \
 	  FLOW_DIR=$(abspath $(ECO_ROOT)/$*/flow) SIGNOFF_SPEF_DIR=$(abspath $(ECO_ROOT)/$*/signoff/parasitics) \
 	  || { status=1; checks=FAIL; }; \
 	$(call revision_verdict,$*,$(ECO_ROOT)/$*/signoff.log); \

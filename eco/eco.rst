@@ -180,6 +180,19 @@ those of the engine's own metric bank wrapper (``pending_data`` in
 ``u_met0`` to ``u_met2``), so each register can join a clock leaf beside its
 engine.
 
+Synthesis numbers the registers without a name of their own in the order in
+which it makes a module's cells, so that a change of a module's logic can
+shift the numbers of registers that did not change. The script therefore
+pairs the numbered registers of an instance in the order of their numbers
+where both netlists hold as many of them, of the same masters, and pairs the
+rest by the functions of their inputs. A new register whose number the base
+gives to another cell takes a name of its own in the patch
+(``eco1_reg_N``), and the stage stops if the patch would replace a base cell
+that is not a register. On R26's base, ECO 1's patched synthesis numbered
+the 20 unnamed registers of ``u_comb`` two lower than the base, and matched
+by name, two of them had looked new and taken the numbers of two base gates
+(design review RV-34).
+
 The script also writes the netlist that the revision's sign-off compares
 with its database (``1_synth_named.v``), because the patched synthesis and
 the routed database name and build some unchanged logic differently. The
