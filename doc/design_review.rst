@@ -361,15 +361,26 @@ RV-33  serious  The ECO stage's repair after routing       That repair runs with
                 move (SIGSEGV in Resizer::stitchTrees) on  the ECO's to remove.                          ECO 1 stage: to GDS
                 ECO 1 on R24's base, so neither ECO would
                 have reached its GDS.
-RV-34  serious  ECO 1's patch on R26's base (mended        Cause of the open pins: the patched copy's    R26 ECO 1 sign-off: checks failed  failed
-                sources) adds two flip-flops,              synthesis gave the two new registers the      as listed in the R26 record
-                u_comb/_22132_ and _22133_ (outputs        anonymous names of two gates of the base
-                eco1_net_1 and eco1_net_2), with CLK, SCD  (u_comb/_22132_ is an a31oi_1 and _22133_ an
-                and SCE unconnected, and a base buffer     o21bai_1 in the base's netlist), and
-                u_comb/place4430 is removed; its sign-off  eco_register, which matches registers by
-                fails structure, frozen, equiv (also       name, replaced those gates by the flip-flops
-                u_comb.drain_active), constrained and      and copied only the pins that the gates had,
-                gatesim.                                   so the stage counted 0 new registers and 4
-                                                           removed. Not yet mended; the removed buffer
-                                                           and drain_active are not yet explained.
+RV-34  serious  ECO 1's patch on R26's base (mended        The patched synthesis numbers u_comb's 20     R28 ECO 1: 0 registers added, 24   passed
+                sources) adds two flip-flops,              unnamed registers two lower than the base;    cone ends changed; sign-off passes
+                u_comb/_22132_ and _22133_ (outputs        matched by name, two looked new, took the     structure, frozen, equiv,
+                eco1_net_1 and eco1_net_2), with CLK, SCD  numbers of two base gates, and eco_register   constrained and gatesim; the stage
+                and SCE unconnected, and a base buffer     replaced those gates (the second drove        stops on R26's patch
+                u_comb/place4430 is removed; its sign-off  drain_active's D input). The cone script
+                fails structure, frozen, equiv (also       pairs numbered registers in the order of
+                u_comb.drain_active), constrained and      their numbers and gives a new register whose
+                gatesim.                                   name a base cell holds a free name;
+                                                           eco_register stops on a base cell that is not
+                                                           a register (7afe794). place4430 drives only a
+                                                           changed cone end and goes with it (102f213).
+RV-35  serious  Sign-off's rtl check fails on ECO 1 of the tool: the check's register pairing cannot     R28 ECO 1 sign-off: rtl failed;    open
+                mended sources (R28): 158 registers of the serve the ECO's RTL (pending row for          probe on the base netlist: same
+                lanes' cosine and sine tables and of       ssb_search_eco1); its remedy [[retimed]]      registers; check-eco-rtl passes on
+                u_comb's rotation tables are not paired,   stops on registers that its random cycles     ECO 1 and ECO 2, and its broken
+                and 20 RTL registers (read_angle, partial  never change. check-eco-rtl stands in: the    form fails
+                bits 0 and 1) have no partner, though the  patched RTL equals the base RTL at every
+                ECO keeps the base's 10,895 registers by   register and port bit of each changed unit
+                name and the base passes rtl. Against ECO  but the cone report's (f76154b).
+                1's RTL, the base's own netlist fails on
+                the same registers.
 ====== ======== ========================================== ============================================= ================================== ==========

@@ -24,14 +24,18 @@ flow at this commit differs from it in the antenna stage's overflow guard
 only, which R27 (`runs/r27_guarded_global_route.rst`) ran from an empty
 build folder to the same database, bit for bit, as R24's.
 
-The ECO revisions are not signed off on this base. R26's ECO 1 stage ran
-to its GDS (135 of 300 cells), and its sign-off failed: the patch added two
-flip-flops without clock or scan connections (RV-34). ECO 2's stage was in
-its first router session when this commit was made. The last ECO layouts signed off are R23's (`runs/r23_empty_build.rst`),
-on the base of the sources of 676f311, before the mends: ECO 1 gave SIGNOFF
-PASS with 29 checks passed; ECO 2 gave SIGNOFF FAIL, 27 passed, on slack and
-electrical. Hand-off views of R26's base are not yet built, and release 1.0
-is not made.
+ECO 1 is not signed off on this base. Run R28 (`runs/r28_eco_stages.rst`,
+102f213) staged it on R26's routed database with 118 of 300 cells, and its
+sign-off passed every check but rtl (28 passed; setup +0.073 ns, hold
++0.060 ns) with every own check passing. The rtl check pairs no register of
+the lanes' and the combiner's table outputs against ECO 1's RTL, and fails
+the same way with the base's own netlist, which passes against the base's
+RTL; the item stands in `signoff/pending` with a `tool:` reason (RV-35), and
+`make check-eco-rtl` stands in for it. ECO 2's stage of R28 was running
+when this commit was made. The hand-off views of R26's base are built and
+pass `check-handoff`. Release 1.0 is not made: its `make signoff` from an
+empty build folder (R27, at 102f213) had passed detailed routing when this
+commit was made.
 
 The table gives the targets against R26's base and R23's ECO revisions,
 each with its run. `runs/signoff.csv` holds R26's base rows and R23's ECO
