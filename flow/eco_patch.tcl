@@ -475,7 +475,31 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# A new register goes ahead of its nearest neighbour in that one's chain.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Half-perimeter of a net with a pin added at a point
+proc span_with {net point} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  lassign $point x y
+  set low_x [expr {min([lindex $xs 0], $x)}]
+  set high_x [expr {max([lindex $xs end], $x)}]
+  set low_y [expr {min([lindex $ys 0], $y)}]
+  set high_y [expr {max([lindex $ys end], $y)}]
+  return [expr {($high_x - $low_x) + ($high_y - $low_y)}]
+}
+
+# A new register joins the chain of one of its neighbours where it adds the
+# least link length.
 # A synchronizer's second stage keeps its first stage right ahead of it.
 set chain_edits [dict create]
 dict for {name entry} $registers {
@@ -510,16 +534,72 @@ dict for {name entry} $registers {
       lappend links $peer
     }
   }
-  set next [nearest $flop $links]
-  if {$next eq ""} {
+  if {![llength $links]} {
     error "$name has no scan neighbour"
   }
-  set next_scd [pin_of $next SCD]
-  attach [pin_of $flop SCD] [$next_scd getNet]
-  attach $next_scd [eco_driver_net [$flop getName] Q]
-  attach [pin_of $flop SCE] [[pin_of $next SCE] getNet]
-  dict set chain_edits [$next getName] [$flop getName]
-  puts "scan: [$flop getName] on the clock of [$clock_peer getName], ahead of [$next getName]"
+
+  # The link that adds the least length: ahead of a neighbour, in its
+  # incoming link, or behind it, in its outgoing one, since a neighbour's
+  # link can be a long hop between two rows of its chain
+  set here [center $flop]
+  set best_cost ""
+  foreach peer $links {
+    set there [center $peer]
+    set scd_net [[pin_of $peer SCD] getNet]
+    set before $there
+    foreach iterm [$scd_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set before [center [$iterm getInst]]
+      }
+    }
+    set cost [expr {[distance $before $here] + [distance $here $there] - [distance $before $there]}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      lassign [list $cost ahead $peer ""] best_cost placement next after
+    }
+    if {[$peer findITerm Q] eq "NULL" || [regexp {_sync/} [$peer getName]]} {
+      continue
+    }
+    set q_net [[pin_of $peer Q] getNet]
+    set sinks [chain_sinks $q_net]
+    if {[llength $sinks] == 1 && [[lindex $sinks 0] getNet] eq $q_net &&
+        [[[lindex $sinks 0] getMTerm] getName] eq "SCD" &&
+        ![regexp {_sync/} [[[lindex $sinks 0] getInst] getName]]} {
+      set following [center [[lindex $sinks 0] getInst]]
+      set cost [expr {[distance $there $here] + [distance $here $following] - [distance $there $following]}]
+      if {$cost < $best_cost} {
+        lassign [list $cost behind $peer [lindex $sinks 0]] best_cost placement next after
+      }
+    }
+  }
+  if {$placement eq "ahead"} {
+    set next_scd [pin_of $next SCD]
+    attach [pin_of $flop SCD] [$next_scd getNet]
+    attach $next_scd [eco_driver_net [$flop getName] Q]
+    dict set chain_edits [$next getName] [$flop getName]
+  } else {
+    attach [pin_of $flop SCD] [eco_driver_net [$next getName] Q]
+    attach $after [eco_driver_net [$flop getName] Q]
+    dict set chain_edits [[$after getInst] getName] [$flop getName]
+  }
+
+  # Scan enable from the neighbours' leaf that spans least with the new pin,
+  # since a base net that gains a pin is routed again whole, and a long one
+  # can come back the long way round
+  set best_span ""
+  foreach peer $links {
+    set net [[pin_of $peer SCE] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set span [span_with $net $here]
+    if {$best_span eq "" || $span < $best_span} {
+      set best_span $span
+      set enable_net $net
+    }
+  }
+  attach [pin_of $flop SCE] $enable_net
+  puts "scan: [$flop getName] on the clock of [$clock_peer getName], $placement [$next getName]\
+ ([format %.1f [expr {$best_cost / 1000.0}]] um of link added), scan enable [$enable_net getName] ([format %.1f [expr {$best_span / 1000.0}]] um)"
 }
 
 # The chain list of the base with each new register ahead of its successor
