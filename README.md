@@ -37,30 +37,30 @@ pass `check-handoff`. Release 1.0 is not made: its `make signoff` from an
 empty build folder (R27, at 102f213) had passed detailed routing when this
 commit was made.
 
-The table gives the targets against R26's base and R23's ECO revisions,
-each with its run. `runs/signoff.csv` holds R26's base rows and R23's ECO
-rows. The bench, coverage and mutant figures are of this commit's RTL, which
+The table gives the targets against R26's base, R28's ECO 1 and R23's
+ECO 2, each with its run. `runs/signoff.csv` holds R26's base rows, R28's
+ECO 1 rows and R23's ECO 2 rows. The bench, coverage and mutant figures are of this commit's RTL, which
 is cf056df's (R26 sign-off).
 
 | Target | Specification | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.074 ns, sign-off extraction | setup +0.087 ns | setup -1.109 ns (STATUS read path) | base R26, ECOs R23 |
-| Hold | no violation at ff, -40 C | +0.060 ns | +0.053 ns | +0.043 ns | base R26, ECOs R23 |
-| PSS search time | at most 16,000 cycles | 14,237 cycles | 14,237 cycles | 14,237 cycles | base R26, ECOs R23 sign-off |
-| Cells | about 36,000 (ceiling 72,000) | 70,264 instances after synthesis (70,256 cells, 8 macros) | 70,196 synthesized cells of the patched copy | 69,964 synthesized cells of the patched copy | base R26, ECOs R23 |
+| Engine clock | 75 MHz at ss, 1.60 V, 100 C | setup +0.074 ns, sign-off extraction | setup +0.073 ns | setup -1.109 ns (STATUS read path) | base R26, ECO 1 R28, ECO 2 R23 |
+| Hold | no violation at ff, -40 C | +0.060 ns | +0.060 ns | +0.043 ns | base R26, ECO 1 R28, ECO 2 R23 |
+| PSS search time | at most 16,000 cycles | 14,237 cycles | 14,237 cycles | 14,237 cycles | base R26, ECO 1 R28, ECO 2 R23 sign-off |
+| Cells | about 36,000 (ceiling 72,000) | 70,264 instances after synthesis (70,256 cells, 8 macros) | 70,255 synthesized cells of the patched copy | 69,964 synthesized cells of the patched copy | base R26, ECO 1 R28, ECO 2 R23 |
 | Outline | rectangle 1.5:1, 44% starting utilization, die at most 3,780,000 um2 | core 1.501:1, die 3,779,068 um2, 44.17% | - | - | R26 |
-| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | base R26, ECOs R23 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | base R26, ECOs R23 sign-off |
-| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | base R26, ECOs R23 |
-| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.072 ns and 0.449 ns, routed, sign-off extraction | 3.175 ns and 0.512 ns | 3.188 ns and 0.519 ns | base R26, ECOs R23 |
-| ECO readiness | 1.5 ns of loop stage slack | 1.704, 1.631 and 1.954 ns in engines 0 to 2; free rows 965.9, 968.4 and 960.9 um2 | check-eco passes (1.868, 1.937, 2.545 ns) | check-eco passes (1.833, 1.753, 2.351 ns; engine 2 free rows 923.4 um2) | base R26, ECOs R23 |
+| Coverage | 90% lines and branches | 99.44% of lines, 99.28% of branches | 99.44%, 99.28% | 99.65%, 99.46% | base R26, ECO 1 R28, ECO 2 R23 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | base R26, ECO 1 R28, ECO 2 R23 sign-off |
+| Scan | 16 chains, 0 to 14 on clk within 10%, 15 on hclk | 15 x 718 to 719 flops, 111 on hclk; flush passes on the final netlist | flush passes | flush passes (718 to 721) | base R26, ECO 1 R28, ECO 2 R23 |
+| Clock insertion and skew | at most 3.5 ns and 0.7 ns, slow corner | 3.072 ns and 0.449 ns, routed, sign-off extraction | 3.072 ns and 0.449 ns | 3.188 ns and 0.519 ns | base R26, ECO 1 R28, ECO 2 R23 |
+| ECO readiness | 1.5 ns of loop stage slack | 1.704, 1.631 and 1.954 ns in engines 0 to 2; free rows 965.9, 968.4 and 960.9 um2 | check-eco passes (1.704, 1.631, 1.954 ns) | check-eco passes (1.833, 1.753, 2.351 ns; engine 2 free rows 923.4 um2) | base R26, ECO 1 R28, ECO 2 R23 |
 | Global route | no overflow | 0 edges | - | - | R24, repeated by R27 |
-| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | base R26, ECOs R23 |
-| Antenna | no violation | 0 nets | 0 nets | 0 nets | base R26, ECOs R23 |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst slew 0.438 ns (an SRAM address pin) | no miss | 63 slew pins (3.414 ns), 8 capacitance pins (611.5 fF) | base R26, ECOs R23 |
-| IR drop | at most 3% per rail | 0.485% on VDD, 0.502% on VSS (static, slow corner, 5 mW per SRAM) | 0.504% | 0.504% | base R26, ECOs R23 sign-off |
-| ECO size | at most 300 cells added, moved or resized | - | 138 by sign-off and by the stage (no diode) | 171 by sign-off, 276 with its 105 diodes by the stage | R23 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 27 passed (slack, electrical) | base R26, ECOs R23 |
+| Detailed route | no violation | router clean after every call; routing, LVS and DRC pass | routing, LVS, DRC pass | routing, LVS, DRC pass | base R26, ECO 1 R28, ECO 2 R23 |
+| Antenna | no violation | 0 nets | 0 nets | 0 nets | base R26, ECO 1 R28, ECO 2 R23 |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst slew 0.438 ns (an SRAM address pin) | no miss; worst SRAM pin slew 0.438 ns | 63 slew pins (3.414 ns), 8 capacitance pins (611.5 fF) | base R26, ECO 1 R28, ECO 2 R23 |
+| IR drop | at most 3% per rail | 0.485% on VDD, 0.502% on VSS (static, slow corner, 5 mW per SRAM) | 0.49% on VDD, 0.50% on VSS | 0.504% | base R26, ECO 1 R28, ECO 2 R23 sign-off |
+| ECO size | at most 300 cells added, moved or resized | - | 118 by sign-off and by the stage | 171 by sign-off, 276 with its 105 diodes by the stage | ECO 1 R28, ECO 2 R23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF FAIL, 28 passed (rtl, pending with tool:; check-eco-rtl passes) | SIGNOFF FAIL, 27 passed (slack, electrical) | base R26, ECO 1 R28, ECO 2 R23 |
 
 ## Status
 
