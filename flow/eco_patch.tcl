@@ -498,7 +498,21 @@ proc span_with {net point} {
   return [expr {($high_x - $low_x) + ($high_y - $low_y)}]
 }
 
-# A new register joins the chain of one of its neighbours where it adds the
+# Chain and clock of each register of the base's chains
+set chain_clock [dict create]
+if {[file exists $::env(ECO_BASE_CHAINS)]} {
+  set input [open $::env(ECO_BASE_CHAINS)]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^chain \S+ (\S+)} $line -> clock]} {
+      set domain $clock
+    } elseif {[string trim $line] ne ""} {
+      dict set chain_clock [string trim $line] $domain
+    }
+  }
+  close $input
+}
+
+# A new register joins a chain of its clock's domain where it adds the
 # least link length.
 # A synchronizer's second stage keeps its first stage right ahead of it.
 set chain_edits [dict create]
@@ -527,13 +541,26 @@ dict for {name entry} $registers {
   if {[$flop findITerm SCD] eq "NULL"} {
     continue
   }
-  set links {}
-  foreach peer $peers {
-    if {[$peer findITerm SCD] ne "NULL" && [[$peer findITerm SCD] getNet] ne "NULL" &&
-        ![regexp {_sync/q} [$peer getName]]} {
-      lappend links $peer
-    }
+  # Links are taken among the nearest registers of the chains of the clock
+  # peer's domain, which need not be logical neighbours
+  if {![dict exists $chain_clock [$clock_peer getName]]} {
+    error "$name: its clock peer [$clock_peer getName] is in no scan chain"
   }
+  set domain [dict get $chain_clock [$clock_peer getName]]
+  set here [center $flop]
+  set ranked {}
+  dict for {member clock} $chain_clock {
+    if {$clock ne $domain || [regexp {_sync/q} $member]} {
+      continue
+    }
+    set peer [$::block findInst $member]
+    if {$peer eq "NULL" || [lsearch -exact $new_cells $peer] >= 0 ||
+        [$peer findITerm SCD] eq "NULL" || [[$peer findITerm SCD] getNet] eq "NULL"} {
+      continue
+    }
+    lappend ranked [list [distance [center $peer] $here] $peer]
+  }
+  set links [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 39] {lindex $entry 1}]
   if {![llength $links]} {
     error "$name has no scan neighbour"
   }
@@ -541,7 +568,6 @@ dict for {name entry} $registers {
   # The link that adds the least length: ahead of a neighbour, in its
   # incoming link, or behind it, in its outgoing one, since a neighbour's
   # link can be a long hop between two rows of its chain
-  set here [center $flop]
   set best_cost ""
   foreach peer $links {
     set there [center $peer]
@@ -563,7 +589,8 @@ dict for {name entry} $registers {
     set sinks [chain_sinks $q_net]
     if {[llength $sinks] == 1 && [[lindex $sinks 0] getNet] eq $q_net &&
         [[[lindex $sinks 0] getMTerm] getName] eq "SCD" &&
-        ![regexp {_sync/} [[[lindex $sinks 0] getInst] getName]]} {
+        ![regexp {_sync/} [[[lindex $sinks 0] getInst] getName]] &&
+        [lsearch -exact $new_cells [[lindex $sinks 0] getInst]] < 0} {
       set following [center [[lindex $sinks 0] getInst]]
       set cost [expr {[distance $there $here] + [distance $here $following] - [distance $there $following]}]
       if {$cost < $best_cost} {
@@ -575,11 +602,11 @@ dict for {name entry} $registers {
     set next_scd [pin_of $next SCD]
     attach [pin_of $flop SCD] [$next_scd getNet]
     attach $next_scd [eco_driver_net [$flop getName] Q]
-    dict set chain_edits [$next getName] [$flop getName]
+    dict lappend chain_edits [$next getName] [$flop getName]
   } else {
     attach [pin_of $flop SCD] [eco_driver_net [$next getName] Q]
     attach $after [eco_driver_net [$flop getName] Q]
-    dict set chain_edits [[$after getInst] getName] [$flop getName]
+    dict lappend chain_edits [[$after getInst] getName] [$flop getName]
   }
 
   # Scan enable from the neighbours' leaf that spans least with the new pin,
@@ -626,7 +653,7 @@ if {[file exists $chain_list]} {
     }
     set member [string trim $line]
     if {[dict exists $chain_edits $member]} {
-      lappend chain_lines [dict get $chain_edits $member]
+      lappend chain_lines {*}[dict get $chain_edits $member]
     }
     if {$member ni $removed} {
       lappend chain_lines $member

@@ -508,36 +508,6 @@ def read_final_cells(path):
     return cells
 
 
-def related_registers(netlist, name, clock, depth=4, fanout=16):
-    """Registers within a few gates of a register's inputs and outputs.
-
-    Nets with a wide fan-out (enables, aborts, resets) are not followed, so
-    that the registers found lie near the register itself.
-    """
-    cell = netlist.cells[name]
-    found = set()
-    seen = set()
-    front = [net for pin, net in cell.pins.items() if pin != clock]
-    for _ in range(depth):
-        following = []
-        for net in front:
-            if net in seen or net.startswith("1'b") or len(netlist.loads.get(net, [])) > fanout:
-                continue
-            seen.add(net)
-            touching = [netlist.driver[net]] if net in netlist.driver else []
-            touching += netlist.loads.get(net, [])
-            for other_name, _ in touching:
-                if other_name == name:
-                    continue
-                other = netlist.cells[other_name]
-                if netlist.is_leaf(other):
-                    found.add(other_name)
-                else:
-                    following.extend(other.pins.values())
-        front = following
-    return found
-
-
 # ----------------------------------------------------------------------------
 # Register pairing
 # ----------------------------------------------------------------------------
@@ -875,9 +845,9 @@ def main():
             if master is None:
                 raise ConeError(f"no scan master is known for {cell.master} of {name}")
             clock = library.clock_pin(cell.master)
-            related = {renamed.get(other, other) for other in related_registers(new, name, clock)}
-            peers = clock_users.get(new_model.shape[cell.pins[clock]], [])
-            neighbours = [peer for peer in peers if peer in related] or peers
+            # Every register of the database on the same clock, of which the
+            # stage takes the nearest to the placed register
+            neighbours = clock_users.get(new_model.shape[cell.pins[clock]], [])
             if not neighbours:
                 raise ConeError(f"no register of the database shares the clock of {name}")
             cell_name = renamed.get(name, name)
