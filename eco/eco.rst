@@ -174,11 +174,15 @@ Gates copied                131                                81 (60 in ``u_com
 =========================== ================================== ==========================
 
 The ECO 2 comparison proved 5,895 cone ends of a new shape equal and paired
-84 renumbered registers. Among the registers on the ungated clock that the
-script offers as clock neighbours of each engine's saturation register are
-those of the engine's own metric bank wrapper (``pending_data`` in
-``u_met0`` to ``u_met2``), so each register can join a clock leaf beside its
-engine.
+84 renumbered registers. The script offers every register of the database
+on the same clock as a new register's clock neighbour, and the stage takes
+the nearest to the placed register for its clock and reset, and a link
+among the 40 nearest registers of that clock's scan chains, ahead of or
+behind a register, wherever it adds the least length. With only the
+registers within a few gates offered (the engine's metric bank wrapper,
+``pending_data`` in ``u_met0`` to ``u_met2``), engine 1's register on R26's
+base lay at least 880 um from its clock peer, and its scan link came from
+a register 900 um away (R28).
 
 Synthesis numbers the registers without a name of their own in the order in
 which it makes a module's cells, so that a change of a module's logic can

@@ -139,8 +139,9 @@ Open:
   (R24), so a session's end loses it whole; the stages after it go on from
   their journals.
 - The size is about twice the planned 36,000 cells (see below).
-- CI: `.ci/run` on a clean clone passed in about 26 to 28 minutes (last:
-  1,922 s) against the aim of 20; the flow half sets the time (RV-10).
+- CI: `.ci/run` on a clean clone passed in about 26 to 32 minutes (last:
+  1,547 s, on 8e9db32) against the aim of 20; the flow half sets the time
+  (RV-10).
 
 ## RTL freeze
 
@@ -194,8 +195,9 @@ simulation, cell count, outline, utilization, SRAM pin slew, clock
 insertion and skew, ECO hooks). It then stages each ECO on the base's routed database, signs it off
 with `signoff/ssb_search_eco1.toml` or `signoff/ssb_search_eco2.toml` from
 its patched copy, runs the scan, four-state, clock, ECO and SRAM pin slew
-checks on its
-database, and lists the three verdicts. `make signoff-base`,
+checks on its database and `check-eco-rtl` (the patched RTL against the
+base RTL, unit by unit, with every difference a register that the ECO
+stage's cone report names), and lists the three verdicts. `make signoff-base`,
 `make signoff-eco1` and `make signoff-eco2` run one revision each. Each own
 check has a `-broken` target that shows it failing on a damaged input.
 `make route-guard-broken` shows the antenna stage, the last before detailed
