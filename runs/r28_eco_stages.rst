@@ -145,8 +145,49 @@ them by simulation only.
 4. ECO 2
 ========
 
-ECO 2's stage was still running when this part of the record was written:
-its router converged after the patch (36 of 397 nets given guides over
-their pins' box), three antenna passes left one net over the ratio, and its
-first repair round after routing began at setup -2.245 ns with 97 pins over
-a slew or capacitance limit.
+The stage ran from 18:04 to 21:27 and stopped on its cell limit:
+
+.. code-block:: text
+
+   cells after routing: 350 added, 2 moved, 2 resized, 30 removed, 354 of 300 allowed
+   Error: eco_finish.tcl, 69 the ECO adds, moves or resizes 354 cells, more than 300
+
+The patch created 137 cells with the four new registers, and the stage
+counted 231 cells before routing. The incremental global route left 57 of
+the stage's 397 nets over twice their half-perimeter plus 100 um and gave
+36 of them their pins' box. The router converged, and four antenna passes
+inserted 115 diodes (80, 27 and 8). The two repair rounds after routing
+began at setup -2.245 and -2.616 ns with 97 and 50 pins over a slew or
+capacitance limit, and the stage did not reach its sign-off. The first
+round's limits report shows the cause:
+
+.. code-block:: text
+
+   ANTENNA_7484/DIODE                      1.50    3.79   -2.29 (VIOLATED)
+   u_comb/g_engine[1].loop_saturated$_DFF_PN0_/SCD    1.50    3.79   -2.29 (VIOLATED)
+   u_comb/g_engine[1].history_q[18]$_DFF_P_/D    1.50    3.79   -2.29 (VIOLATED)
+
+and the second round's:
+
+.. code-block:: text
+
+   u_comb/g_engine[1].loop_saturated$_DFF_PN0_/SCE    1.50    2.90   -1.40 (VIOLATED)
+   u_comb/g_engine[1].history_q[3]$_DFF_P_/SCE    1.50    2.56   -1.06 (VIOLATED)
+
+Engine 1's saturation register was placed beside its loop adder. The cone
+script offered as its clock neighbours only registers within a few gates of
+it, those of ``u_met1``'s wrapper, so its clock peer,
+``u_met1/pending_data[31]``, lay at least 880 um away. It went ahead of that
+register in its chain and so took over its incoming link from
+``g_engine[1].history_q[2]`` (916 um of half-perimeter, 2,870 um of
+guides at the first route, 25 diodes after the antenna passes), and joined
+its scan-enable leaf, ``scan_enable_leaf_544_net`` (950 um). The repair
+rounds routed that leaf again whole, and it came back with 2,328 um of
+wire. The diodes on the long nets took the stage over its limit.
+
+4d0d9f0 and f93a736 mend the choice: every register on the same clock is
+offered, the stage takes the nearest for the clock and reset, and the scan
+link among the 40 nearest registers of the clock domain's chains, ahead of
+or behind a register, where it adds the least length, and the scan-enable
+leaf that spans least with the new pin. Run R29 (``runs/r29_eco2_links.rst``)
+stages ECO 2 again with them.
