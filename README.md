@@ -90,6 +90,13 @@ Closed, with the run that shows it:
   (RV-12), and the stages' per-corner extraction agrees with sign-off's
   within 1 ps (RV-13; R23: +0.088 ns against +0.087 ns).
 - ECO 2's equivalence (RV-22) and free rows (RV-25) are fixed (R23).
+- ECO 1's unconnected flip-flops on R26's base (RV-34) are mended: the
+  cone script pairs numbered registers in the order of their numbers, and
+  the stage stops on a patch that would replace a base cell that is not a
+  register (seen on R26's patch). R28's ECO 1 passes structure, frozen,
+  equiv, constrained and gatesim.
+- Hand-off views of R26's base and of R28's ECO 1 are built and pass
+  `check-handoff` (14 views each, from 102f213).
 - The cause of the antenna breaks on untouched nets is found (RV-19), and
   the ECO stages keep the wires of the nets with a diode
   (`flow/guides_kept.tcl`).
@@ -105,22 +112,21 @@ Closed, with the run that shows it:
 
 Open:
 
-- The ECO revisions of the mended sources are not signed off. ECO 1's
-  sign-off on R26's base failed structure, frozen, equiv, constrained and
-  gatesim: the stage's patch added two flip-flops with their clock and scan
-  pins unconnected and removed a base buffer (RV-34: the new registers got
-  the anonymous names of two gates of the base, and the patch, which
-  matches registers by name, replaced those gates; not yet mended). ECO 2's stage was in its first router session at this
-  commit. Hand-off views of R26's base are not
-  built, and release 1.0 is not made; a release needs one `make signoff`
-  run from an empty build folder, whose detailed-route stage alone takes
-  most of a working session.
-- ECO 2 was not signed off in R23 (SIGNOFF FAIL, 27 passed, on slack and
-  electrical; RV-23). Its detours are of the kind that R24 showed in the
-  base (RV-30). On R24's base, a probe of the ECO stage at 035b0e4 gave 29
-  of ECO 2's nets guides over their pins' box and its router converged
-  (235 markers to none in about 20 rounds); on R26's base the stage gave
-  36 nets such guides. Neither has yet reached sign-off.
+- ECO 1 of the mended sources is not signed off: sign-off's rtl check
+  fails on register pairing (R28; RV-35, pending with `tool:`), and
+  `check-eco-rtl` stands in for it. The check leaves one link to
+  simulation alone: that the 24 new cones of the patched synthesis are the
+  patched RTL's (sign-off's equiv proves the database against that
+  synthesis, and the bench passes on the final netlist).
+- ECO 2 is not signed off on R26's base. R28's stage stopped on its cell
+  limit (354 of 300 with 115 diodes) after its new registers took a clock
+  peer 880 um away, a 916 um scan link and a 950 um scan-enable leaf; R29
+  (f93a736) stages it again with the nearest clock, scan link and leaf,
+  and was running when this commit was made (RV-23).
+- Release 1.0 is not made. Its `make signoff` from an empty build folder
+  (R27, from 102f213) was in its detailed-route stage when this commit was
+  made, and the commits after 102f213 change the ECO stage and the ECO
+  checks, so its ECO revisions must run from this commit's flow.
 - The SRAM address and mask pins are held to 0.5 ns by check-sram-slew
   (R26: at most 0.438 ns at ss, RV-29), not by sign-off, whose timer takes
   no pin in set_max_transition (pending row under electrical, with
