@@ -31,7 +31,9 @@ sign-off passed every check but rtl (28 passed; setup +0.073 ns, hold
 the lanes' and the combiner's table outputs against ECO 1's RTL, and fails
 the same way with the base's own netlist, which passes against the base's
 RTL; the item stands in `signoff/pending` with a `tool:` reason (RV-35), and
-`make check-eco-rtl` stands in for it. ECO 2's stage of R28 was running
+`make check-eco-rtl` stands in for it. ECO 2 is not signed off on this
+base: R28's stage stopped on its cell limit, and R29 (`runs/r29_eco2_links.rst`)
+was staging it again with the new registers' clock and scan links mended
 when this commit was made. The hand-off views of R26's base are built and
 pass `check-handoff`. Release 1.0 is not made: its `make signoff` from an
 empty build folder (R27, at 102f213) had passed detailed routing when this
