@@ -36,7 +36,7 @@ base: R28's stage stopped on its cell limit, and R29 (`runs/r29_eco2_links.rst`)
 was staging it again with the new registers' clock and scan links mended
 when this commit was made. The hand-off views of R26's base are built and
 pass `check-handoff`. Release 1.0 is not made: its `make signoff` from an
-empty build folder (R27, at 102f213) had passed detailed routing when this
+empty build folder (R27, at 102f213) was in its detailed-route stage when this
 commit was made.
 
 The table gives the targets against R26's base, R28's ECO 1 and R23's
