@@ -280,20 +280,26 @@ RV-22  serious  ECO 2's final netlist is not equivalent to Synthesis of the patc
                                                            elsewhere with the base's names for
                                                            renumbered registers, held to the new netlist
                                                            by simulation of every cone end (d2e5e5a).
-RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    Probe on R24's base: 29 nets       open
-                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         boxed, router converged (235
-                fF and 2.075 ns, and the new register      extraction does not name; new and changed     markers to none in about 20
-                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a).       rounds). R26 ECO 2 stage: 36 nets
-                fF against 163 fF (R22 sign-off). R23: 63  Second cause (R23): nets routed 5 to 13 times boxed, in its first router session
-                pins over the slew limit (3.414 ns at      their half-perimeter, which the stage never   at this record; not yet signed off
+RV-23  serious  ECO 2 breaks slew and capacitance at ss:   First cause: read_spef drops the placement    R28 ECO 2 stage: stopped on the    open
+                eco2_cell_39/Y at 116.3 fF against 80.58   estimate of every net that the base's         cell limit; R29 ECO 2 stage and
+                fF and 2.075 ns, and the new register      extraction does not name; new and changed     sign-off
+                u_comb/g_engine[1].loop_saturated at 186.9 nets are now estimated again (d2e5e5a).
+                fF against 163 fF (R22 sign-off). R23: 63  Second cause (R23): nets routed 5 to 13 times
+                pins over the slew limit (3.414 ns at      their half-perimeter, which the stage never
                 eco2_cell_30/B), 8 over capacitance        read. The stage now extracts its routed
                 (place6545/X 611.5 fF) and setup -1.109 ns database at both corners and repairs the
-                on the STATUS read path.                   ECO's nets on that extraction
-                                                           (eco_route_repair.tcl, fa00310; no buffer
-                                                           removal, 035b0e4), measures the ECO's nets
+                on the STATUS read path. R28 (R26's base): ECO's nets on that extraction
+                setup -2.616 ns, 50 pins over a limit, and (eco_route_repair.tcl, fa00310; no buffer
+                the stage stopped at 354 of 300 cells.     removal, 035b0e4), measures the ECO's nets
                                                            after each router call (eco_wires.tcl,
                                                            a3dbd24), and gives detoured nets guides over
-                                                           their pins' box (57f75ab).
+                                                           their pins' box (57f75ab). Third cause (R28):
+                                                           a new register's clock peer, scan link and
+                                                           scan-enable leaf were taken among registers
+                                                           within a few gates, 880 to 950 um away; the
+                                                           stage now takes the nearest register on the
+                                                           clock and the scan link and leaf that add the
+                                                           least length (4d0d9f0, f93a736).
 RV-24  serious  ECO 1 broke slew on 28 test-enable pins of The split buffer takes the driver's master    R22 ECO 1 on 0a98c54: SIGNOFF      passed
                 the SSS unit (1.642 ns) after its split    where the driver is a buffer; new cells of    PASS, electrical passes
                 session put a buf_4 where the driver was a drive 0 take drive 1 (0a98c54).
