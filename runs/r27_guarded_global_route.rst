@@ -45,3 +45,17 @@ The build folder was kept outside the repository for the detailed-route
 stage of a later session; the detailed router did not start in this
 session, since it takes two to five hours at 14 threads and would not have
 ended before the session.
+
+3. Detailed route
+=================
+
+The same build folder went on at 18:31 on 25 December as ``make signoff
+SIGNOFF_FLAGS=--record`` from a fresh clone of 102f213 under the same
+``env -i``. No stage before the detailed route ran again, since 102f213's
+stage sources up to it are c817ea9's. The detailed-route stage ran at 14
+threads, beside R28's and R29's ECO stages, and ended at 22:34: the first
+route in 2 hours 7 minutes, then three antenna rounds (216, 43 and 11
+violations before repair). Its database (``5_2_route.odb``) has the same
+MD5 sum as R24's, which R26 took through the later stages. The route repair
+stage then began its journal, and the working session's end stops it; the
+next ``make signoff`` in this folder goes on from the journal.

@@ -44,7 +44,7 @@ R23   676f311    sign-off         0.087      0.0        0.053     0          0  
 R24   39d4db1    sign-off (FAIL)  0.075      0.0        0.057     0          0     669,065      r24_mended_sources
 R25   57f75ab    route repair     -0.500     -          0.023     -          -     669,065      r25_direct_guides
 R26   7c15c72    sign-off         0.074      0.0        0.060     0          0     669,065      r26_mended_flow
-R27   c817ea9    antenna stage    -0.158     -0.5       0.052     0          -     669,065      r27_guarded_global_route
+R27   102f213    detailed route   -          -          -         0          0     669,065      r27_guarded_global_route
 R28   102f213    ECO 1 sign-off   0.073      0.0        0.060     -          0     -            r28_eco_stages
 R28   102f213    ECO 2 repair     -2.616     -          0.035     -          0     -            r28_eco_stages
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================

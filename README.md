@@ -36,8 +36,9 @@ base: R28's stage stopped on its cell limit, and R29 (`runs/r29_eco2_links.rst`)
 was staging it again with the new registers' clock and scan links mended
 when this commit was made. The hand-off views of R26's base are built and
 pass `check-handoff`. Release 1.0 is not made: its `make signoff` from an
-empty build folder (R27, at 102f213) was in its detailed-route stage when this
-commit was made.
+empty build folder (R27, at 102f213) has passed its detailed-route stage,
+whose database is R24's bit for bit, and was in its route repair stage when
+this commit was made.
 
 The table gives the targets against R26's base, R28's ECO 1 and R23's
 ECO 2, each with its run. `runs/signoff.csv` holds R26's base rows, R28's
@@ -126,9 +127,10 @@ Open:
   (f93a736) stages it again with the nearest clock, scan link and leaf,
   and was running when this commit was made (RV-23).
 - Release 1.0 is not made. Its `make signoff` from an empty build folder
-  (R27, from 102f213) was in its detailed-route stage when this commit was
-  made, and the commits after 102f213 change the ECO stage and the ECO
-  checks, so its ECO revisions must run from this commit's flow.
+  (R27, from 102f213) reproduced R24's detailed route bit for bit and was
+  in its route repair stage when this commit was made. The commits after
+  102f213 change the ECO stage and the ECO checks but no stage of the base,
+  so the run goes on at this commit's flow.
 - The SRAM address and mask pins are held to 0.5 ns by check-sram-slew
   (R26: at most 0.438 ns at ss, RV-29), not by sign-off, whose timer takes
   no pin in set_max_transition (pending row under electrical, with
