@@ -35,3 +35,25 @@ Register                                    Clock peer                     Scan 
 ``u_regs/flag_saturated``                   ``u_regs/rate_table[68]``      behind ``u_regs/rate_table[116]``  leaf_126, 78 um
                                                                            (0 um)
 =========================================== ============================== ================================== ===============
+
+Every link now adds at most 44 um, and every scan-enable leaf spans at most
+86 um with its new pin, against R28's 1,758 um link and 912 um leaf for
+engine 1's register.
+
+3. Stage
+========
+
+The patch created the same 137 cells as R28's, and the stage counted 229
+cells before routing (R28: 231). The incremental global route left 47 of
+393 nets over twice their half-perimeter plus 100 um (R28: 57 of 397) and
+gave 32 of them their pins' box (R28: 36). The router converged to no
+marker, and two antenna passes inserted 69 diodes (R28: 115 in three
+passes), leaving no net over the ratio, at 298 of the 300 cells that the
+stage allows.
+
+The stage's repair rounds after routing and its sign-off had not run when
+this record was written. The stage counts every diode as an added cell,
+as the statement of work's 300 standard cells require, so a repair round
+that adds more than two cells stops the stage on its limit. The antenna
+passes of the ECO stage insert diodes only (``-diode_only`` in
+``flow/route_session.tcl``, which the base's stages share).

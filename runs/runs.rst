@@ -47,4 +47,5 @@ R26   7c15c72    sign-off         0.074      0.0        0.060     0          0  
 R27   102f213    detailed route   -          -          -         0          0     669,065      r27_guarded_global_route
 R28   102f213    ECO 1 sign-off   0.073      0.0        0.060     -          0     -            r28_eco_stages
 R28   102f213    ECO 2 repair     -2.616     -          0.035     -          0     -            r28_eco_stages
+R29   f93a736    ECO 2 route      -          -          -         -          0     -            r29_eco2_links
 ===== ========== ================ ========== ========== ========= ========== ===== ============ ========================
